@@ -1,0 +1,710 @@
+#!/usr/bin/env python3
+
+import argparse
+import functools
+import os
+import random
+import sys
+from dataclasses import dataclass, field
+from fractions import Fraction
+
+
+# CONSTANTS
+
+CASE_MAGIC = 0xED1CA5E1
+ROWS = 16
+SAMPLES_PER_BEAT = 4
+WORD_MASK = 0xFFFFFFFF
+
+TAP_OFFSETS = (
+    (0, -1), (1, -1),
+    (-1, 0), (0, 0), (1, 0), (2, 0),
+    (-1, 1), (0, 1), (1, 1), (2, 1),
+    (0, 2), (1, 2),
+)
+
+WEIGHT_TABLE = (
+    480, 477, 473, 467, 458, 448, 437, 423,
+    409, 393, 376, 358, 340, 320, 301, 280,
+    260, 239, 218, 197, 177, 157, 137, 118,
+    100, 82, 66, 51, 37, 24, 13, 4,
+    -4, -10, -16, -21, -25, -28, -31, -33,
+    -34, -35, -36, -35, -35, -34, -33, -31,
+    -29, -27, -25, -22, -20, -17, -15, -12,
+    -10, -8, -6, -4, -3, -1, -1, 0,
+)
+
+RECIPROCAL_TABLE = (
+    2032, 2001, 1971, 1942, 1913, 1886, 1859, 1833,
+    1808, 1783, 1759, 1736, 1713, 1691, 1670, 1649,
+    1628, 1608, 1589, 1570, 1551, 1533, 1515, 1498,
+    1481, 1464, 1448, 1432, 1417, 1402, 1387, 1372,
+    1358, 1344, 1331, 1317, 1304, 1291, 1279, 1266,
+    1254, 1242, 1231, 1219, 1208, 1197, 1186, 1176,
+    1165, 1155, 1145, 1135, 1125, 1116, 1106, 1097,
+    1088, 1079, 1070, 1061, 1053, 1044, 1036, 1028,
+)
+
+
+# TABLE CHECKS
+
+def round_half_away(value):
+    """Round a Fraction to the nearest integer, ties away from zero."""
+    magnitude = (2 * abs(value.numerator) + value.denominator) // (2 * value.denominator)
+    return magnitude if value >= 0 else -magnitude
+
+
+def catmull_rom(t):
+    if t < 1:
+        return Fraction(3, 2) * t ** 3 - Fraction(5, 2) * t ** 2 + 1
+    if t < 2:
+        return -Fraction(1, 2) * t ** 3 + Fraction(5, 2) * t ** 2 - 4 * t + 2
+    return Fraction(0)
+
+
+def weight_formula(index):
+    return round_half_away(480 * catmull_rom(Fraction(2 * index + 1, 64)))
+
+
+def reciprocal_formula(index):
+    # 2^18 / (129 + 2i) has an odd denominator, so it never ties.
+    return round_half_away(Fraction(2 ** 18, 129 + 2 * index))
+
+
+def check_tables():
+    for index in range(64):
+        if WEIGHT_TABLE[index] != weight_formula(index):
+            raise RuntimeError(f"weight table entry {index} is {WEIGHT_TABLE[index]}, "
+                               f"formula gives {weight_formula(index)}")
+        if RECIPROCAL_TABLE[index] != reciprocal_formula(index):
+            raise RuntimeError(f"reciprocal table entry {index} is {RECIPROCAL_TABLE[index]}, "
+                               f"formula gives {reciprocal_formula(index)}")
+        if not -512 <= WEIGHT_TABLE[index] < 512 or not 0 < RECIPROCAL_TABLE[index] < 4096:
+            raise RuntimeError(f"table entry {index} does not fit its width")
+
+
+check_tables()
+
+
+# REGISTERS
+
+def saturate_step(raw):
+    raw &= WORD_MASK
+    return min(max(raw, 1), 4096)
+
+
+def stored_value(name, raw):
+    """Value that a write of raw (32 bits) leaves in a register, as read back."""
+    raw &= WORD_MASK
+    if name in ("X_STEP", "Y_STEP"):
+        return saturate_step(raw)
+    if name == "SRC_SIZE":
+        return raw & 0x0FFF0FFF
+    if name == "EDGE_THRESHOLD":
+        return raw & 0x1FFF
+    if name == "STRETCH_LIMIT":
+        return raw & 0x7
+    raise ValueError(f"{name} is not writable")
+
+
+@dataclass
+class Registers:
+    x_step: int = 0x1000
+    y_step: int = 0x1000
+    width: int = 4096
+    height: int = 4096
+    threshold: int = 0x40
+    stretch_limit: int = 4
+
+    @classmethod
+    def from_writes(cls, x_step, y_step, src_size, threshold, stretch_limit):
+        size = stored_value("SRC_SIZE", src_size)
+        return cls(
+            x_step=stored_value("X_STEP", x_step),
+            y_step=stored_value("Y_STEP", y_step),
+            width=(size & 0xFFF) + 1,
+            height=(size >> 16) + 1,
+            threshold=stored_value("EDGE_THRESHOLD", threshold),
+            stretch_limit=stored_value("STRETCH_LIMIT", stretch_limit),
+        )
+
+
+# SPANS AND POSITIONS
+
+@dataclass
+class Span:
+    x0: int
+    y0: int
+    width: int
+
+    @classmethod
+    def decode(cls, data):
+        return cls(x0=data & 0xFFFFFF, y0=(data >> 24) & 0xFFFFFF, width=((data >> 48) & 0xFFF) + 1)
+
+    def encode(self):
+        return self.x0 | (self.y0 << 24) | ((self.width - 1) << 48)
+
+
+def sample_x(span, regs, column):
+    return span.x0 + column * regs.x_step
+
+
+def sample_y(span, regs, row):
+    return span.y0 + row * regs.y_step
+
+
+def check_span(span, regs):
+    if not 1 <= span.width <= 4096:
+        raise ValueError(f"span width {span.width} outside 1 to 4096")
+    if (span.x0 >> 12) >= regs.width or (span.y0 >> 12) >= regs.height:
+        raise ValueError(f"span starts outside the {regs.width} x {regs.height} image")
+
+
+def texel_columns(span, regs):
+    """Source columns that the L1 sends for a span, in order."""
+    first = max(0, (sample_x(span, regs, 0) >> 12) - 2)
+    last = min(regs.width - 1, (sample_x(span, regs, span.width - 1) >> 12) + 2)
+    return list(range(first, last + 1))
+
+
+def base_row(span):
+    return (span.y0 >> 12) - 2
+
+
+def row_position(span, regs, row):
+    """Row position (5.12) that the span start command gives the tile of a row."""
+    return sample_y(span, regs, row) - ((span.y0 >> 12) << 12)
+
+
+# IMAGE
+
+class Image:
+    def __init__(self, width, height, texels):
+        if len(texels) != width * height:
+            raise ValueError("texel count does not match the image size")
+        self.width = width
+        self.height = height
+        self.texels = list(texels)
+
+    def texel(self, column, row):
+        column = min(max(column, 0), self.width - 1)
+        row = min(max(row, 0), self.height - 1)
+        return self.texels[row * self.width + column]
+
+
+def channel(texel, index):
+    return (texel >> (8 * index)) & 0xFF
+
+
+def luma(texel):
+    return (channel(texel, 0) + 2 * channel(texel, 1) + channel(texel, 2)) >> 2
+
+
+# SAMPLE
+
+@dataclass
+class Tap:
+    dx: int
+    dy: int
+    texel: int
+    ox: int
+    oy: int
+    along: int
+    across: int
+    stretched: int
+    distance: int
+    index: int
+    weight: int
+
+
+@dataclass
+class Sample:
+    x: int
+    y: int
+    column: int
+    row: int
+    fx: int
+    fy: int
+    window: list
+    luma: list
+    gx: int
+    gy: int
+    magnitude: int
+    strength: int
+    direction: int
+    stretch: int
+    taps: list = field(default_factory=list)
+    weight_sum: int = 0
+    weight_sum_used: int = 0
+    leading_one: int = 0
+    reciprocal_index: int = 0
+    reciprocal: int = 0
+    acc: list = field(default_factory=list)
+    product: list = field(default_factory=list)
+    unclamped: list = field(default_factory=list)
+    channels: list = field(default_factory=list)
+    result: int = 0
+
+
+def edge_strength(magnitude, threshold):
+    if magnitude < threshold:
+        return 0
+    return min(7, 1 + ((magnitude - threshold) >> 6))
+
+
+def edge_direction(gx, gy, strength):
+    ax = abs(gx)
+    ay = abs(gy)
+    if strength == 0:
+        return 0
+    if 128 * ay <= 53 * ax:
+        return 1
+    if 128 * ax <= 53 * ay:
+        return 0
+    if (gx < 0) != (gy < 0):
+        return 2
+    return 3
+
+
+def along_across(direction, ox, oy):
+    if direction == 0:
+        return abs(ox), abs(oy)
+    if direction == 1:
+        return abs(oy), abs(ox)
+    diagonal_sum = (abs(ox + oy) * 181) >> 8
+    diagonal_difference = (abs(ox - oy) * 181) >> 8
+    if direction == 2:
+        return diagonal_sum, diagonal_difference
+    return diagonal_difference, diagonal_sum
+
+
+def leading_one(value):
+    return value.bit_length() - 1
+
+
+def normalize(acc, leading, reciprocal):
+    return (acc * reciprocal + (1 << (leading + 10))) >> (leading + 11)
+
+
+def sample(image, regs, x, y):
+    column = x >> 12
+    row = y >> 12
+    fx = x & 0xFFF
+    fy = y & 0xFFF
+
+    # Window and luma
+    window = [[image.texel(column + c - 2, row + r - 2) for c in range(5)] for r in range(5)]
+    luma_window = [[luma(texel) for texel in window_row] for window_row in window]
+
+    # Gradient
+    gx = sum(luma_window[r][3] + luma_window[r][4] - luma_window[r][0] - luma_window[r][1] for r in range(5))
+    gy = sum(luma_window[3][c] + luma_window[4][c] - luma_window[0][c] - luma_window[1][c] for c in range(5))
+    magnitude = abs(gx) + abs(gy)
+    strength = edge_strength(magnitude, regs.threshold)
+    direction = edge_direction(gx, gy, strength)
+    stretch = min(strength, regs.stretch_limit)
+
+    result = Sample(x=x, y=y, column=column, row=row, fx=fx, fy=fy, window=window, luma=luma_window,
+                    gx=gx, gy=gy, magnitude=magnitude, strength=strength, direction=direction, stretch=stretch)
+
+    # Taps and weights
+    for dx, dy in TAP_OFFSETS:
+        ox = 4096 * dx - fx
+        oy = 4096 * dy - fy
+        along, across = along_across(direction, ox, oy)
+        stretched = (along * (16 - 2 * stretch)) >> 4
+        distance = max(stretched, across) + (min(stretched, across) >> 1)
+        index = min(63, distance >> 7)
+        result.taps.append(Tap(dx=dx, dy=dy, texel=window[dy + 2][dx + 2], ox=ox, oy=oy, along=along,
+                               across=across, stretched=stretched, distance=distance, index=index,
+                               weight=WEIGHT_TABLE[index]))
+
+    # Normalization
+    result.weight_sum = sum(tap.weight for tap in result.taps)
+    result.weight_sum_used = max(result.weight_sum, 1)
+    result.leading_one = leading_one(result.weight_sum_used)
+    result.reciprocal_index = ((result.weight_sum_used << (12 - result.leading_one)) >> 6) & 63
+    result.reciprocal = RECIPROCAL_TABLE[result.reciprocal_index]
+
+    # Filter, one channel at a time
+    for index in range(4):
+        acc = sum(tap.weight * channel(tap.texel, index) for tap in result.taps)
+        value = normalize(acc, result.leading_one, result.reciprocal)
+        result.acc.append(acc)
+        result.product.append(acc * result.reciprocal)
+        result.unclamped.append(value)
+        result.channels.append(min(max(value, 0), 255))
+
+    result.result = sum(value << (8 * index) for index, value in enumerate(result.channels))
+    return result
+
+
+# SPANS
+
+def span_samples(image, regs, span):
+    """Every sample of a span, as a list over output columns of 16 rows."""
+    check_span(span, regs)
+    return [[sample(image, regs, sample_x(span, regs, column), sample_y(span, regs, row)) for row in range(ROWS)]
+            for column in range(span.width)]
+
+
+def span_results(image, regs, span):
+    return [[record.result for record in column] for column in span_samples(image, regs, span)]
+
+
+def result_beats(results):
+    """Result-port beats (128 bits) of one span's results, in port order."""
+    beats = []
+    for column in results:
+        for beat in range(ROWS // SAMPLES_PER_BEAT):
+            rows = column[SAMPLES_PER_BEAT * beat:SAMPLES_PER_BEAT * (beat + 1)]
+            beats.append(sum(word << (32 * slot) for slot, word in enumerate(rows)))
+    return beats
+
+
+# CASE FILES
+
+@dataclass
+class Case:
+    name: str
+    image: Image
+    raw_x_step: int
+    raw_y_step: int
+    raw_threshold: int
+    raw_stretch_limit: int
+    spans: list
+    results: list = None
+
+    @property
+    def src_size(self):
+        return ((self.image.height - 1) << 16) | (self.image.width - 1)
+
+    @property
+    def registers(self):
+        return Registers.from_writes(self.raw_x_step, self.raw_y_step, self.src_size,
+                                     self.raw_threshold, self.raw_stretch_limit)
+
+    def word_count(self):
+        return 8 + 2 * len(self.spans) + len(self.image.texels) + ROWS * sum(span.width for span in self.spans)
+
+
+def read_words(path):
+    words = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("//", 1)[0].strip()
+            if not text:
+                continue
+            if len(text) != 8:
+                raise ValueError(f"{path}:{number}: expected 8 hex digits, found '{text}'")
+            words.append(int(text, 16))
+    return words
+
+
+def read_case(path):
+    words = read_words(path)
+    if not words or words[0] != CASE_MAGIC:
+        raise ValueError(f"{path}: bad magic word")
+    width, height = words[1], words[2]
+    raw_x_step, raw_y_step, raw_threshold, raw_stretch_limit, span_count = words[3:8]
+    position = 8
+    spans = []
+    for _ in range(span_count):
+        spans.append(Span.decode(words[position] | (words[position + 1] << 32)))
+        position += 2
+    texels = words[position:position + width * height]
+    position += width * height
+    results = []
+    for span in spans:
+        columns = []
+        for _ in range(span.width):
+            columns.append(words[position:position + ROWS])
+            position += ROWS
+        results.append(columns)
+    if position != len(words):
+        raise ValueError(f"{path}: {len(words)} words, the header implies {position}")
+    name = os.path.splitext(os.path.basename(path))[0]
+    return Case(name=name, image=Image(width, height, texels), raw_x_step=raw_x_step, raw_y_step=raw_y_step,
+                raw_threshold=raw_threshold, raw_stretch_limit=raw_stretch_limit, spans=spans, results=results)
+
+
+def find_case(name):
+    if os.path.exists(name):
+        return name
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    return os.path.join(root, "tests", "cases", name + ".hex")
+
+
+# SELF-TEST
+
+@functools.lru_cache(maxsize=None)
+def normalizers():
+    entries = []
+    for weight_sum in range(1, 12 * WEIGHT_TABLE[0] + 1):
+        leading = leading_one(weight_sum)
+        entries.append((weight_sum, leading, RECIPROCAL_TABLE[((weight_sum << (12 - leading)) >> 6) & 63]))
+    return entries
+
+
+@functools.lru_cache(maxsize=None)
+def flat_error_bound(value):
+    """Largest error of a flat colour channel after normalization, over every weight sum."""
+    return max(abs(normalize(value * weight_sum, leading, reciprocal) - value)
+               for weight_sum, leading, reciprocal in normalizers())
+
+
+def selftest():
+    failures = []
+
+    def expect(name, actual, wanted):
+        if actual != wanted:
+            failures.append(f"{name}: got {actual}, expected {wanted}")
+
+    # Tables
+    check_tables()
+    print("tables: weight and reciprocal tables equal their formulas")
+
+    # Registers
+    expect("X_STEP 0", stored_value("X_STEP", 0), 1)
+    expect("X_STEP 0x1001", stored_value("X_STEP", 0x1001), 0x1000)
+    expect("X_STEP 0x00010000", stored_value("X_STEP", 0x00010000), 0x1000)
+    expect("X_STEP 0xFFFFFFFF", stored_value("X_STEP", 0xFFFFFFFF), 0x1000)
+    expect("Y_STEP 0x80000800", stored_value("Y_STEP", 0x80000800), 0x1000)
+    expect("Y_STEP 0x0AAB", stored_value("Y_STEP", 0x0AAB), 0x0AAB)
+    expect("SRC_SIZE", stored_value("SRC_SIZE", 0xFFFFFFFF), 0x0FFF0FFF)
+    expect("EDGE_THRESHOLD", stored_value("EDGE_THRESHOLD", 0xFFFFA010), 0x0010)
+    expect("STRETCH_LIMIT", stored_value("STRETCH_LIMIT", 0xFFFFFFF9), 1)
+
+    # Span fields and port order
+    span = Span.decode(0x0123_4567_89AB_CDEF)
+    expect("span x0", span.x0, 0xABCDEF)
+    expect("span y0", span.y0, 0x456789)
+    expect("span W", span.width, 0x124)
+    expect("span encode", Span(0xABCDEF, 0x456789, 0x124).encode(), 0x0123_4567_89AB_CDEF)
+    regs = Registers(x_step=0x800, y_step=0x800, width=10, height=8)
+    expect("columns", texel_columns(Span(0x1800, 0, 8), regs), list(range(0, 8)))
+    expect("columns at right edge", texel_columns(Span(0x8800, 0, 8), regs), list(range(6, 10)))
+    beats = result_beats([[row + 16 * column for row in range(16)] for column in range(2)])
+    expect("beat count", len(beats), 8)
+    expect("beat 1", beats[1], 4 | (5 << 32) | (6 << 64) | (7 << 96))
+    expect("beat 4", beats[4], 16 | (17 << 32) | (18 << 64) | (19 << 96))
+
+    # Direction and strength rules
+    expect("strength below threshold", edge_strength(63, 64), 0)
+    expect("strength at threshold", edge_strength(64, 64), 1)
+    expect("strength step", edge_strength(128, 64), 2)
+    expect("strength limit", edge_strength(5100, 0), 7)
+    expect("direction flat", edge_direction(100, -100, 0), 0)
+    expect("direction vertical edge", edge_direction(128, 53, 1), 1)
+    expect("direction horizontal edge", edge_direction(53, -128, 1), 0)
+    expect("direction (1, 1)", edge_direction(100, -99, 1), 2)
+    expect("direction (1, -1)", edge_direction(-100, -99, 1), 3)
+    expect("direction zero gradient", edge_direction(0, 0, 1), 1)
+
+    # Worked example: one lit texel, sample on its centre, no edge
+    lit = 200 | (100 << 8) | (50 << 16) | (255 << 24)
+    image = Image(5, 5, [lit if index == 12 else 0 for index in range(25)])
+    record = sample(image, Registers(width=5, height=5, threshold=8191, stretch_limit=7), 2 << 12, 2 << 12)
+    expect("example weights", [tap.weight for tap in record.taps], [-4, -29, -4, 480, -4, 0, -29, -4, -29, 0, 0, 0])
+    expect("example normalization", (record.weight_sum, record.leading_one, record.reciprocal_index,
+                                     record.reciprocal), (377, 8, 30, 1387))
+    expect("example acc", record.acc, [96000, 48000, 24000, 122400])
+    expect("example result", record.result, 0xFF3F7FFE)
+
+    # Flat images
+    # The reciprocal is within 1/128 of the true one, so channels up to 64 come back exactly and 255 can be
+    # off by 2. Both limits are fixed here rather than derived from normalize(), which is what is under test.
+    exact_limit = 64
+    error_limit = 2
+    expect("flat exact limit", (flat_error_bound(exact_limit), flat_error_bound(exact_limit + 1) > 0), (0, True))
+    rng = random.Random(1)
+    worst = 0
+    flat_samples = 0
+    for trial in range(24):
+        width = rng.randint(1, 40)
+        height = rng.randint(1, 20)
+        colour = [rng.randrange(exact_limit + 1) if trial % 2 else rng.randrange(256) for _ in range(4)]
+        texel = sum(value << (8 * index) for index, value in enumerate(colour))
+        image = Image(width, height, [texel] * (width * height))
+        regs = Registers(width=width, height=height, threshold=rng.randrange(8192), stretch_limit=rng.randrange(8))
+        for _ in range(40):
+            x = rng.choice((0, 4095, rng.randrange(width << 12)))
+            y = rng.choice((0, 4095, rng.randrange(height << 12)))
+            record = sample(image, regs, x, y)
+            flat_samples += 1
+            for index, value in enumerate(colour):
+                error = abs(record.channels[index] - value)
+                worst = max(worst, error)
+                if error > (0 if value <= exact_limit else error_limit):
+                    failures.append(f"flat colour {texel:08x} at ({x:#x}, {y:#x}) gave {record.result:08x}")
+    print(f"flat images: {flat_samples} samples, largest channel error {worst}")
+
+    for failure in failures[:20]:
+        print("FAIL " + failure)
+    print(f"selftest: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+def bounds(step):
+    """Scan fx, fy, direction and stretch for the ranges of the weight sum and acc."""
+    import numpy
+
+    phases = numpy.arange(0, 4096, step, dtype=numpy.int64)
+    fx = phases[None, :]
+    fy = phases[:, None]
+    weights = numpy.array(WEIGHT_TABLE, dtype=numpy.int64)
+    sum_min = sum_max = None
+    positive_max = negative_min = 0
+    for direction in range(4):
+        for stretch in range(8):
+            total = numpy.zeros((len(phases), len(phases)), dtype=numpy.int64)
+            positive = numpy.zeros_like(total)
+            negative = numpy.zeros_like(total)
+            for dx, dy in TAP_OFFSETS:
+                ox = 4096 * dx - fx
+                oy = 4096 * dy - fy
+                ox, oy = numpy.broadcast_arrays(ox, oy)
+                if direction == 0:
+                    along, across = numpy.abs(ox), numpy.abs(oy)
+                elif direction == 1:
+                    along, across = numpy.abs(oy), numpy.abs(ox)
+                else:
+                    diagonal_sum = (numpy.abs(ox + oy) * 181) >> 8
+                    diagonal_difference = (numpy.abs(ox - oy) * 181) >> 8
+                    if direction == 2:
+                        along, across = diagonal_sum, diagonal_difference
+                    else:
+                        along, across = diagonal_difference, diagonal_sum
+                stretched = (along * (16 - 2 * stretch)) >> 4
+                distance = numpy.maximum(stretched, across) + (numpy.minimum(stretched, across) >> 1)
+                weight = weights[numpy.minimum(63, distance >> 7)]
+                total += weight
+                positive += numpy.maximum(weight, 0)
+                negative += numpy.minimum(weight, 0)
+            low = int(total.min())
+            high = int(total.max())
+            print(f"direction {direction} stretch {stretch}: weight sum {low} to {high}, "
+                  f"positive weights up to {int(positive.max())}, negative down to {int(negative.min())}")
+            sum_min = low if sum_min is None else min(sum_min, low)
+            sum_max = high if sum_max is None else max(sum_max, high)
+            positive_max = max(positive_max, int(positive.max()))
+            negative_min = min(negative_min, int(negative.min()))
+    print(f"phase step {step}: weight sum {sum_min} to {sum_max}, acc {255 * negative_min} to {255 * positive_max}")
+    return 0
+
+
+# COMMAND LINE
+
+def format_signed(value, width):
+    return f"{value:>{width}d}"
+
+
+def print_sample(case, span_index, column, row):
+    regs = case.registers
+    span = case.spans[span_index]
+    if not 0 <= column < span.width or not 0 <= row < ROWS:
+        raise SystemExit(f"column must be 0 to {span.width - 1} and row 0 to {ROWS - 1}")
+    record = sample(case.image, regs, sample_x(span, regs, column), sample_y(span, regs, row))
+
+    print(f"case {case.name}  span {span_index}  column {column}  row {row}")
+    print(f"registers  x_step {regs.x_step:#x}  y_step {regs.y_step:#x}  size {regs.width} x {regs.height}"
+          f"  threshold {regs.threshold}  stretch_limit {regs.stretch_limit}")
+    print(f"span  x0 {span.x0:#08x}  y0 {span.y0:#08x}  W {span.width}  base_row {base_row(span)}"
+          f"  row_position {row_position(span, regs, row):#07x}")
+    print(f"x {record.x:#09x}  X {record.column}  fx {record.fx:#05x}")
+    print(f"y {record.y:#09x}  Y {record.row}  fy {record.fy:#05x}")
+
+    print("window (RGBA32, rows Y-2 to Y+2, columns X-2 to X+2)")
+    for window_row in record.window:
+        print("  " + " ".join(f"{texel:08x}" for texel in window_row))
+    print("luma")
+    for luma_row in record.luma:
+        print("  " + " ".join(f"{value:3d}" for value in luma_row))
+
+    print(f"gx {record.gx}  gy {record.gy}  magnitude {record.magnitude}  strength {record.strength}"
+          f"  direction {record.direction}  stretch {record.stretch}")
+
+    print(" k  dx  dy  texel        ox     oy      a      c     a'      d  index  weight")
+    for number, tap in enumerate(record.taps):
+        print(f"{number:2d} {tap.dx:3d} {tap.dy:3d}  {tap.texel:08x} {tap.ox:6d} {tap.oy:6d} {tap.along:6d}"
+              f" {tap.across:6d} {tap.stretched:6d} {tap.distance:6d} {tap.index:6d} {tap.weight:7d}")
+
+    print(f"weight_sum {record.weight_sum}  used {record.weight_sum_used}  n {record.leading_one}"
+          f"  i {record.reciprocal_index}  R {record.reciprocal}")
+    for index, name in enumerate("RGBA"):
+        print(f"{name}  acc {record.acc[index]}  acc*R {record.product[index]}"
+              f"  shifted {record.unclamped[index]}  result {record.channels[index]}")
+    print(f"result {record.result:08x}  port beat {4 * column + row // SAMPLES_PER_BEAT} of the span,"
+          f" bits {32 * (row % SAMPLES_PER_BEAT) + 31}:{32 * (row % SAMPLES_PER_BEAT)}")
+    if case.results is not None:
+        expected = case.results[span_index][column][row]
+        print(f"case file {expected:08x}" + ("" if expected == record.result else "  MISMATCH"))
+
+
+def check_case(path):
+    case = read_case(path)
+    regs = case.registers
+    misses = 0
+    for span_index, span in enumerate(case.spans):
+        computed = span_results(case.image, regs, span)
+        for column in range(span.width):
+            for row in range(ROWS):
+                if computed[column][row] != case.results[span_index][column][row]:
+                    if misses < 10:
+                        print(f"{case.name}: span {span_index} column {column} row {row}: file "
+                              f"{case.results[span_index][column][row]:08x}, model {computed[column][row]:08x}")
+                    misses += 1
+    samples = ROWS * sum(span.width for span in case.spans)
+    print(f"{case.name}: {samples} samples, {misses} mismatches")
+    return misses == 0
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Reference model of the edge-directed interpolation sampler.")
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    command = commands.add_parser("sample", help="print every intermediate of one sample")
+    command.add_argument("case")
+    command.add_argument("span", type=int)
+    command.add_argument("column", type=int)
+    command.add_argument("row", type=int)
+
+    command = commands.add_parser("columns", help="texel-port columns of each span")
+    command.add_argument("case")
+
+    command = commands.add_parser("check", help="recompute the results of case files")
+    command.add_argument("cases", nargs="+")
+
+    commands.add_parser("selftest", help="table, worked-example and flat-image checks")
+
+    command = commands.add_parser("bounds", help="scan every phase for the weight sum and acc range")
+    command.add_argument("--step", type=int, default=1, help="phase step in 1/4096 texel")
+
+    arguments = parser.parse_args(argv)
+
+    if arguments.command == "sample":
+        print_sample(read_case(find_case(arguments.case)), arguments.span, arguments.column, arguments.row)
+        return 0
+
+    if arguments.command == "columns":
+        case = read_case(find_case(arguments.case))
+        for index, span in enumerate(case.spans):
+            columns = texel_columns(span, case.registers)
+            print(f"span {index}: columns {columns[0]} to {columns[-1]} ({len(columns)}), base row {base_row(span)}")
+        return 0
+
+    if arguments.command == "check":
+        passed = all([check_case(find_case(name)) for name in arguments.cases])
+        return 0 if passed else 1
+
+    if arguments.command == "selftest":
+        return selftest()
+
+    if arguments.command == "bounds":
+        return bounds(arguments.step)
+
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
