@@ -1,0 +1,33 @@
+# CORE CLOCK
+set core_period 925.9
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# MODE
+# Scan shift is off in functional mode, so the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+# The tile's logic resets from its chain register, not straight from rst_in_n.
+set_case_analysis 0 [get_ports scan_mode]
+
+# PORT DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# COLUMN BUS, RESULT CHAIN, RESET CHAIN AND SCAN
+# Every tile input goes straight into a flop and every output comes from one,
+# and a hop between tiles is one abutting pin row. Each side of the hop gets
+# half the period outside, so the inside keeps 925.9 - 463 - 28 = 434.9 ps.
+# Two insides then leave 28 ps of the hop for the channel wire and the clock
+# skew between neighbouring tiles.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set hop_budget 463
+set_input_delay {*}$outside -max $hop_budget [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max $hop_budget [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

@@ -1,0 +1,45 @@
+include = "signoff/edi_tile.limits.toml"
+design = "designs/edi_tile.json"
+
+[files]
+synth = "build/edi_tile/synth/edi_tile.v"
+def = "build/edi_tile/6_final.def"
+gds = "build/edi_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/edi_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/edi_tile_shift.sdc"]
+
+# PORT BUDGETS
+# A hop between tiles gives each side half the period outside.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.463]
+output_ns = [0.0, 0.463]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, and the RTL leaves scan_in unread and ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["res_in_data[56]", "res_in_data[57]", "res_in_data[58]", "res_in_data[59]", "res_in_data[60]", "res_in_data[61]", "res_in_data[62]", "res_in_data[63]"]
+reason = "the oldest byte leaves the chain"
