@@ -20,13 +20,13 @@ set_load 4 [all_outputs]
 
 # COLUMN BUS, RESULT CHAIN, RESET CHAIN AND SCAN
 # Every tile input goes straight into a flop and every output comes from one,
-# and a hop between tiles is one abutting pin row. Each side of the hop gets
-# half the period outside, so the inside keeps 925.9 - 463 - 28 = 434.9 ps.
-# Two insides then leave 28 ps of the hop for the channel wire and the clock
-# skew between neighbouring tiles.
+# and a hop between tiles is one abutting pin row. The hop's flops share one
+# period less 28 ps of uncertainty and 62 ps of skew (25 ps between tile clock
+# pins, 37 ps between port registers), so each side keeps 418 ps inside and
+# sees 480 ps outside. Hold across the hop is judged at the top.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set hop_budget 463
+set hop_budget 480
 set_input_delay {*}$outside -max $hop_budget [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $hop_budget [all_outputs]

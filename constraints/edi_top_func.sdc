@@ -73,6 +73,11 @@ set_output_delay {*}$cfg_outside -max $cfg_scan_budget [get_ports {scan_out[18]}
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[18]}]
 
 # RESETS
+# An arrival at the clock edge gives the bound on these ports a start point, so that
+# the timer does not drop the first synchronizer stages as unconstrained.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+
 # core_rst_n and cfg_rst_n are asynchronous and reach only the first stages of
 # the four reset synchronizers here. The bound keeps both domains' view of a
 # reset edge within one core_clk period. Hold has no meaning without a clock.

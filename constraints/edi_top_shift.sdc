@@ -47,6 +47,11 @@ set_output_delay {*}$cfg_outside -max $shift_budget $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # RESETS
+# An arrival at the clock edge gives the bound on these ports a start point, so that
+# the timer does not drop the first synchronizer stages as unconstrained.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+
 # core_rst_n and cfg_rst_n stay asynchronous. With scan_mode high they bypass
 # their synchronizers and reach the reset of every flop in both domains, so
 # they get the 60% of the period that the other ports keep inside. Hold has no

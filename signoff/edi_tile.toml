@@ -15,12 +15,12 @@ name = "shift"
 sdc = ["constraints/edi_tile_shift.sdc"]
 
 # PORT BUDGETS
-# A hop between tiles gives each side half the period outside.
+# A hop between tiles leaves each side 418 ps inside, so 480 ps outside.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.463]
-output_ns = [0.0, 0.463]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["*"]

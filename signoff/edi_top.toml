@@ -6,11 +6,15 @@ synth = "build/edi_top/synth/edi_top.v"
 def = "build/edi_top/6_final.def"
 gds = "build/edi_top/6_final.gds"
 
+# The placed tile's views serve the early run: -D tile_views=build/edi_tile/place_views
+[vars]
+tile_views = "build/edi_tile"
+
 [[macro]]
 name = "edi_tile"
-lef = "build/edi_tile/edi_tile.lef"
+lef = "$tile_views/edi_tile.lef"
 gds = "build/edi_tile/6_final.gds"
-lib = { slow = "build/edi_tile/edi_tile_ss.lib", typical = "build/edi_tile/edi_tile_tt.lib", fast = "build/edi_tile/edi_tile_ff.lib" }
+lib = { slow = "$tile_views/edi_tile_ss.lib", typical = "$tile_views/edi_tile_tt.lib", fast = "$tile_views/edi_tile_ff.lib" }
 
 [[mode]]
 name = "func"

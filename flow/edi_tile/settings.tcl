@@ -1,0 +1,52 @@
+# OUTLINE
+# The first synthesis count, 2,720 um2 and 4,243 flops, is 3,029 um2 once the
+# flops are SDFH, so 58% asks for 5,223 um2 of core. At about 4:1 the height
+# rounds up to 36.72 um (17 steps of 2.16 um, a whole number of rows and of
+# M4 tracks) and the width to 143.424 um (a whole number of sites and of M5
+# tracks), with the core 0.216 um short of each side edge.
+set tile_width 143.424
+set tile_height 36.72
+set start_utilization 0.58
+set site asap7sc7p5t
+set core_inset 0.216
+
+# LAYERS
+set signal_layers M2-M6
+set clock_layers M4-M6
+set edge_pin_layer M5
+set inner_pin_layer M4
+
+# PINS
+# The west edge faces the centre channel in the east column, whose tiles are
+# unmirrored. North and south pins are packed from that edge outwards, four
+# M5 tracks apart, and keep 0.1 um from the straps.
+set pin_pitch_tracks 4
+set pin_start 1.0
+set pin_length 0.192
+set strap_clearance 0.1
+set inner_pins {core_clk scan_en scan_mode}
+set inner_pin_step 12
+set north_order {
+    col_in_cmd_valid col_in_cmd_kind col_in_cmd_bank col_in_cmd_data*
+    col_in_beat_valid col_in_beat_index* col_in_beat_bank col_in_beat_data*
+    rst_in_n res_in_data*
+}
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# PLACEMENT
+set place_density 0.66
+
+# SCAN
+set scan_chains 8
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_band_rows 4

@@ -1,0 +1,66 @@
+# OUTLINE
+# Two columns of eight tiles, 4.32 um apart in a column and 9.96 um apart
+# across the centre channel, with a halo of rows around every tile. Heights
+# step in 2.16 um (rows and M4 tracks) so that every tile sits on the top's
+# tracks, and the mirrored west column is offset by half an M5 track for the
+# same reason. The first top count, 3,470 um2 with scan flops and nearly all
+# of it control logic, fills a little over half of the 19.44 um north strip.
+# The south strip holds only the collector and is sized for its wiring.
+set tile_gap 4.32
+set channel_width 9.96
+set tile_halo_x 1.08
+set tile_halo_y 2.16
+set west_x 1.08
+set south_strip 8.64
+set north_strip 19.44
+set west_orient MY
+set east_orient R0
+set tile_rows 8
+set die_width 298.998
+set strip_utilization_limit 0.70
+
+# LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set edge_pin_layer M5
+
+# PINS
+# North edge, west to east around core_clk in the middle. The scan ports of
+# the tile chains sit straight above and below their tile columns.
+set north_order {
+    {scan_in\[16\]} {scan_in\[17\]} span_valid span_data* span_ready
+    tex_valid tex_data* tex_ready core_rst_n scan_en scan_mode
+    cfg_clk cfg_rst_n cfg_req cfg_write cfg_addr* cfg_wdata* cfg_ack cfg_rdata* {scan_in\[18\]}
+}
+set south_order {
+    res_credit res_valid res_data* {scan_out\[16\]} {scan_out\[17\]} {scan_out\[18\]}
+}
+set centre_pin core_clk
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# POWER GRID
+# The strips and the channel keep the tile's rails and M5 and M6 straps. M7
+# crosses the whole die and lands on the tiles' M6 supply pins. M8 and M9 form
+# the mesh under the bumps.
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.416 spacing 0.416 pitch 10.8 offset 2.0}
+set m8_strap {width 1.0 spacing 1.0 pitch 10.8 offset 2.0}
+set m9_strap {width 2.0 spacing 2.0 pitch 12.5 offset 2.0}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# PLACEMENT
+set place_density 0.62
+set channel_density 20
+set credit_port res_credit
+set credit_unit u_credit_return.*
+
+# SCAN
+set top_scan_chains 19
+set core_chains {16 17}
+set cfg_chain 18
+set sync_first_stage *stage1*

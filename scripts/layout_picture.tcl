@@ -1,0 +1,22 @@
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Taps and the rails would hide the cells, so only the cells, the pins and the
+# supply straps of the listed layers are drawn.
+set draw {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Shape Types/*" visible true
+    foreach layer $::env(PICTURE_LAYERS) {
+        gui::set_display_controls "Layers/$layer" visible true
+    }
+    gui::set_display_controls "Misc/Instances/Pins" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+}
+gui::show $draw false
