@@ -194,22 +194,143 @@ b + 5n + t in tex_data bits 32t + 31 to 32t (R in the low byte, A in the
 high). Rows outside the image may hold any value: the distributor replaces
 them. A beat is taken in a cycle with tex_valid and tex_ready both high.
 
+The port carries only columns inside the image. The block repeats the edge
+columns itself: at the left border the first column sent serves every window
+column below 0, and at the right border the last column sent serves every
+window column at or above the width. A span whose columns are all at one
+border still gets exactly the columns that the rule above gives (a 1 x 1
+image has one column per span).
+
+The L1 sends the columns of one span after the last column of the span before
+it and never interleaves two spans. The beats carry no column or span index,
+so the block counts them: the L1 must send exactly the beats that this rule
+gives. Pauses of any length are allowed between beats and do not change the
+results or the latency of a sample (the distributor holds a column until it is
+complete before it sends it to the tiles).
+
 Result beats
 ------------
 
 For each span in the order taken, and each output column i from 0 to W - 1,
 the block sends four beats. Beat m holds rows 4m to 4m + 3 of that column,
 row 4m + t in res_data bits 32t + 31 to 32t (R in the low byte, A in the
-high). res_valid is high for exactly one cycle per beat; the receiver has no
+high). res_valid is high for exactly one cycle per beat. The receiver has no
 ready and must have a free slot for each credit that it has returned.
 
+Credits
+~~~~~~~
+
 After a core reset the block holds no credits. Each res_credit pulse (high for
-one cycle) returns one slot. The block sends a beat only against a credit.
+one cycle) returns one slot, and the block sends a beat only against a credit.
+The sequencer reserves the four credits of a sample column before it issues
+the sample, or, for a sample that rides a new texel column, before that
+column's beat 0 goes to the tiles. A pulse reaches the credit counter three
+clocks after the block samples it. A pulse that reaches the counter in the
+cycle of a reservation is counted, so the count falls by three in that cycle.
+The counter saturates at 255, and a receiver must never have more than 255
+slots.
+
+Reservations are made every four clocks at most. A sample column's four beats
+are taken by the receiver 32 to 35 clocks after its credits are reserved. Let
+Q be the number of core_clk edges from the edge at which the receiver takes a
+beat to the edge at which the block samples the pulse that returns its slot
+(Q = 1 for a receiver that drives res_credit from a register loaded with the
+beat). At full rate a credit is then away for 36 + Q to 39 + Q clocks, and the
+receiver needs
+
+    credits for full rate = 39 + Q
+
+slots, so 40 for Q = 1. This is derived from the RTL and was checked in a
+simulation of the RTL outside the bench at Q = 1 to 3, where one slot fewer
+lowers the rate. With fewer slots the block issues less often and the rate
+falls roughly in proportion.
+
+Rate
+----
+
+Each tile starts one sample every four clocks, so the block returns one result
+beat (four samples) per clock while a span runs, and a span of W output
+columns needs 4W clocks of issue slots. A span also needs its first five
+window columns (the preload, 20 beats) in the idle window bank before its
+first sample, and N = X(W - 1) - X(0) more columns while it runs, one for each
+shift of the window. At the borders the repeated edge columns count in N and
+in the preload, because the distributor sends them to the tiles like any
+other column. The column bus and the texel port each carry one beat per
+clock.
+
+The bound for any design with these ports is therefore 4W - 4N free beats in
+a span against 20 for the next preload: a span change can cost nothing only
+when W - N >= 5. Since N <= floor(frac(x0) + (W - 1) s), this holds at every
+x phase when
+
+    W >= (5 - s) / (1 - s),
+
+which is 9 columns at step 0.5, 17 at 0.75 and 41 at 0.9. At exactly 1.0,
+N = W - 1, and every change costs at least 16 clocks.
+
+The block reaches this bound only where its column store allows. The L1 sends
+the next span's columns after all of the current span's, so they enter the
+distributor's six column slots only as the current span frees them, and go
+to the tiles only in issue slots in which the current span sends no column.
+The next span's start command also waits until that span has been taken. For
+back-to-back spans with an L1 and a span source that never pause and enough
+credits, the block gives:
+
+- no lost clock at a span change when s <= 0.5 and W >= 16,
+- never more than 16 clocks between the last result beat of a span and the
+  first of the next, so back-to-back spans run at no less than
+  4W / (W + 4) samples per clock,
+- exactly 16 clocks per change at step 1.0 (the bound above),
+- above step 0.5 a cost of up to 16 clocks per change that depends on W, s
+  and the x phases (for example 12 clocks at 0.75 with W = 64, about 3,830
+  samples per 1,000 clocks).
+
+These figures are derived from the RTL's sequencer and distributor and were
+checked in a simulation of the RTL outside the bench with W from 1 to 128 and
+steps from 2^-12 to 1.0. Gaps on the texel or span port add the clocks that
+they take once the column store is empty.
+
+The first span after a reset, or after the block has run dry, has a first
+fill: from the edge at which the span is taken to the edge at which the
+receiver takes its first result beat is 58 to 61 clocks with an L1 that sends
+a beat in every clock that tex_ready allows (the spread is the phase of the
+four-clock issue slot).
+
+One sampler's share of a 3840 x 2160 frame is 1,036,800 samples. At four
+samples per clock with free span changes (for example spans of 16 or more
+columns at step 0.5) that is 259,200 clocks plus one first fill, at most
+259,261 clocks, or 240.06 us at 1.08 GHz.
+
+Latency
+-------
+
+Latency is measured for every sample at a tile's pins, to the clock in which
+its last channel (A) is at the tile's south pins, from the latest of:
+
+- the clock in which the beat that completes its footprint is at the tile's
+  north pins,
+- four clocks after the previous sample command at the tile's north pins,
+- for a sample held for result credits, the clock in which the first bus
+  cycle that the distributor drives after the sample's credits are reserved
+  is at the tile's north pins.
+
+The limit is 22 clocks. The second point is the plan's rule for samples that
+share a footprint: no design that takes one sample per four clocks per tile
+can start such a sample sooner. The third point follows from the result port.
+It has no ready, the receiver may withhold credits for any length of time,
+and the tiles never stall, so a design with finite storage for results must at
+some point hold a sample whose footprint is complete until its credits come.
+No bound counted from the completing beat alone can hold for every credit
+pattern, and we hold the sample before it starts rather than buffer its
+results. The sample command follows the first bus cycle after the reservation
+by three clocks, and a sample that rides a new column has that column's four
+beats sent in consecutive clocks after the reservation, so the third point
+never comes later than the first for such a sample.
 
 Registers
 ---------
 
-Addresses are byte addresses; every register is 32 bits. Unmapped addresses
+Addresses are byte addresses, and every register is 32 bits. Unmapped addresses
 read 0 and ignore writes. Bits not listed read 0.
 
 .. list-table::
@@ -232,13 +353,13 @@ read 0 and ignore writes. Bits not listed read 0.
      - RW
      - 12:0
      - 0x1000
-     - x step, 1.12; a write outside 1 to 4096 saturates to the nearer end
+     - x step, 1.12. A write outside 1 to 4096 saturates to the nearer end.
    * - 0x08
      - Y_STEP
      - RW
      - 12:0
      - 0x1000
-     - y step, 1.12; saturates as X_STEP
+     - y step, 1.12, saturates as X_STEP
    * - 0x0C
      - SRC_SIZE
      - RW
@@ -264,7 +385,7 @@ read 0 and ignore writes. Bits not listed read 0.
      - 0
      - PENDING: a write to 0x04 to 0x14 has not yet reached the core's copy
 
-Saturation applies to the value written; the register reads back the
+Saturation applies to the value written. The register reads back the
 saturated value, and the reference model saturates alike. A write is judged
 on all 32 bits of cfg_wdata, so 0x0001_0000 saturates to 0x1000.
 
@@ -274,12 +395,365 @@ Register handshake
 The register port uses a four-phase handshake. The requester raises cfg_req
 with cfg_write, cfg_addr and cfg_wdata, and holds them until it sees cfg_ack
 high. The block performs the access once, raises cfg_ack (with cfg_rdata for
-a read) and holds it until cfg_req falls; then it lowers cfg_ack. A new
+a read) and holds it until cfg_req falls, then it lowers cfg_ack. A new
 request may start once cfg_ack is low.
+
+cfg_ack rises at the cfg_clk edge after the one at which the block first
+samples cfg_req high, and falls at the edge after the one at which it first
+samples cfg_req low. This holds whatever the core does, including while
+core_rst_n is low.
 
 Writes complete in the cfg_clk registers whatever the core is doing. The cfg
 side passes a snapshot of the whole bank to the core through a request and
 acknowledge toggle pair, whenever the bank has changed and no transfer is in
-flight. PENDING is set by a write and cleared when the core has acknowledged
-a snapshot taken after that write. Software that needs a span to use new
-settings reads STATUS until PENDING is 0 before it sends the span.
+flight. PENDING is set by every write to 0x04 to 0x14 (even of an unchanged
+value), including writes made while the core is in reset, and cleared when
+the core has acknowledged a snapshot taken after that write. It therefore
+stays 1 for as long as the core is held in reset after such a write. Software
+that needs a span to use new settings reads STATUS until PENDING is 0 before
+it sends the span.
+
+The normal programming sequence is therefore: write the registers, read
+STATUS until PENDING is 0, then send the spans that need the new values.
+Spans taken before PENDING reads 0 may use the old bank, the new one, or (when
+the writes straddle two snapshots) a mix of the two.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are asynchronous inputs, active low. Each is
+synchronized for assertion and release in its own domain, and again in the
+other domain, where it resets that domain's end of the register handshake.
+Every flop has a synchronous reset, so both clocks must run while either reset
+is low.
+
+Either reset must be held low for at least 52 core_clk cycles and at least
+12 cfg_clk cycles. The two ends of the register handshake must be in reset
+together, with every toggle in flight cleared, before either is released. The
+cfg_clk end takes up to three cfg_clk cycles to see a reset and as many to see
+its release, so four cfg_clk cycles is the least that works, and the core
+needs 11 core_clk cycles to put the last tile of a column in reset. We
+specify 12 cfg_clk cycles (48 ns) for margin, and 52 core_clk cycles is the
+same time rounded up.
+
+Assertion
+~~~~~~~~~
+
+Let edge A be the first rising core_clk edge at which core_rst_n is sampled
+low. The top logic is in reset from edge A + 2, and span_ready, tex_ready and
+res_valid are low after that edge. A span or texel transfer at edge A, A + 1
+or A + 2 (valid and ready both high) may be seen as taken by the source and is
+then discarded. Because the span source and the L1 share core_rst_n (below),
+they drop the same work. A result beat at those edges carries a valid result,
+which the receiver drops with the rest of its state. The credit count is
+cleared at edge A + 2, with any pulses still on their way to it. The tiles enter reset one clock apart, tile 0 of each column
+at edge A + 3 and tile 7 at edge A + 10.
+
+For cfg_rst_n the same holds in the cfg_clk domain: the register logic is in
+reset from the second cfg_clk edge after the one that first samples it low,
+and cfg_ack is low after that edge.
+
+Release of core_rst_n
+~~~~~~~~~~~~~~~~~~~~~
+
+Edge 0 is the first rising core_clk edge at which core_rst_n is sampled high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - core_rst_n sampled high by the first synchronizer flop
+   * - 1
+     - synchronized core reset released. The top logic, including the
+       res_credit input stage and the credit counter, runs from edge 2.
+   * - 2
+     - first edge at which a res_credit pulse counts. One sampled at edge 1
+       or earlier is lost.
+   * - k + 2
+     - tile k of each column leaves reset (tile 7 at edge 9)
+   * - L
+     - the bank transferred after the reset lands in the core
+   * - the later of 12 and L + 2
+     - span_ready rises (it is registered, so the first span can be taken at
+       the next edge). tex_ready rises once a span has been taken.
+
+The bank transfer needs the release to reach the cfg_clk domain and a request
+toggle to cross back, so L is at most 4 cfg_clk cycles plus 4 core_clk cycles
+after edge 0 (counted from the later release when both resets were low).
+
+A receiver that releases its own reset without regard to core_clk cannot know
+which edge is edge 0, because the first synchronizer flop can resolve a
+release near an edge either way. Such a receiver must count edges from its own
+release and send its first credit no earlier than its own edge 3.
+
+Each reset alone and together
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what is cleared
+     - bank in the core afterwards
+   * - core_rst_n alone
+     - sequencer, distributor, collector, credit counter, all tiles, the core
+       end of the register handshake, and (through its copy in the cfg_clk
+       domain) the cfg end. Registers keep their values, and the register
+       port keeps working. A snapshot in flight is dropped and PENDING stays
+       set for its writes.
+     - the current bank, sent once after the release
+   * - cfg_rst_n alone
+     - registers to their reset values, PENDING to 0, the cfg end of the
+       handshake, and (through its copy in the core_clk domain) the core end.
+       Spans already taken keep the bank that they took. PENDING reads 0
+       while the default bank is on its way, and span_ready waits for it.
+     - the default bank, sent once after the release and before the next
+       span is taken
+   * - both
+     - everything above
+     - the default bank, after the later release
+
+The two resets may be released in either order. The bank transfer starts once
+both ends of the handshake are out of reset, so after the later release, and
+the snapshot is taken at the first cfg_clk edge after that. A write made
+while the core is in reset is therefore in the bank that the core gets.
+
+Let edge B be the first core_clk edge at which cfg_rst_n is sampled low. A
+cfg reset alone clears the core's bank valid state at edge B + 2, and
+span_ready and tex_ready are low from edge B + 4 until the default bank has
+landed. A span taken up to edge B + 4 uses the bank that the core held before
+the reset. Spans already taken keep issuing from the columns held by the
+distributor, and continue once tex_ready rises again. cfg_ack is low during a
+cfg reset, and a cfg_req that is still high after the release is taken as a
+new request.
+
+Sources that share core_rst_n
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The L1, the span source and the result receiver are reset by core_rst_n with
+the block. After a core reset each of them discards all earlier work: the
+span source starts again with new spans, the L1 restarts with beat 0 of the
+first column of the first span taken after the reset, and the receiver frees
+every slot and returns one credit per slot, the first at edge 2 or later.
+Results of spans taken before the reset are lost. The beats carry no index,
+so the block cannot detect an L1 that goes on with an old column.
+
+Port behaviour
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - during core reset
+     - after core reset
+     - during cfg reset
+     - after cfg reset
+   * - span_ready
+     - low
+     - low until the later of edge 12 and L + 2
+     - low
+     - low until the default bank has landed
+   * - tex_ready
+     - low
+     - low until a span has been taken, then high while the column store has
+       room for a taken span's columns
+     - low
+     - low until the default bank has landed
+   * - res_valid
+     - low
+     - low until the first new result
+     - results of taken spans continue
+     - results continue
+   * - res_credit
+     - ignored
+     - counted from edge 2
+     - counted
+     - counted
+   * - cfg_ack, cfg_rdata
+     - port works
+     - port works
+     - cfg_ack low
+     - first request after the release is served normally
+
+res_data carries no meaning while res_valid is low. scan_out is 0 in
+functional mode.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - register write while a snapshot is in transit to the core
+     - the write completes and sets PENDING. The snapshot in transit is not
+       changed, and the write goes in the next snapshot.
+   * - register write in the cfg_clk cycle in which a snapshot is taken
+     - the write is not in that snapshot, and PENDING stays set until the
+       next one lands
+   * - writes to two registers that straddle a snapshot
+     - a span taken between the two landings uses the first write and not
+       the second. PENDING reads 1 until both have landed.
+   * - span taken at the core_clk edge at which a bank lands
+     - the span uses the new bank. A span taken at an earlier edge uses the
+       old one. (A span uses the bank as it stands after the edge at which it
+       is taken.)
+   * - res_credit pulse reaching the counter in the cycle of a reservation
+     - both count: the count falls by three
+   * - res_credit pulse with the count at 255
+     - lost. A receiver with at most 255 slots cannot cause it.
+   * - read and write of one register
+     - the port serves one request at a time, so the order is the request
+       order. A read after a write returns the saturated value written.
+   * - write to ID, STATUS or an unmapped address
+     - ignored, acknowledged normally, PENDING unchanged
+   * - read of STATUS at the cfg_clk edge at which PENDING clears
+     - returns 1, the value before the clear
+   * - two spans and their texel columns
+     - texel columns follow the order in which the spans were taken. The L1
+       may send the next span's columns straight after the last column of
+       the span before it, once that span has been taken.
+   * - texel beat offered before its span is taken
+     - not taken: tex_ready is low while no taken span still needs columns
+   * - transfer in the assertion window of core_rst_n
+     - may be seen as taken, and is discarded
+
+Tile ports
+----------
+
+Every tile is the same macro (edi_tile, TAPS_PER_CLOCK 12, never
+overridden). Each north pin has a partner south pin on the same M5 track.
+core_clk, scan_en and scan_mode enter on the short edge that faces the centre
+channel, on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - core_clk
+     - in
+     - 1
+     - inner
+     - clock
+   * - scan_en
+     - in
+     - 1
+     - inner
+     - scan shift enable, also the test enable of the clock gates
+   * - scan_mode
+     - in
+     - 1
+     - inner
+     - scan mode, takes the tile reset from rst_in_n
+   * - scan_in
+     - in
+     - 8
+     - north
+     - scan chain inputs (unread in the RTL)
+   * - scan_out
+     - out
+     - 8
+     - south
+     - scan chain outputs (0 in the RTL)
+   * - rst_in_n
+     - in
+     - 1
+     - north
+     - reset chain input
+   * - rst_out_n
+     - out
+     - 1
+     - south
+     - rst_in_n registered once
+   * - col_in_beat_valid
+     - in
+     - 1
+     - north
+     - column bus, as in the plan
+   * - col_in_beat_index
+     - in
+     - 2
+     - north
+     -
+   * - col_in_beat_bank
+     - in
+     - 1
+     - north
+     -
+   * - col_in_beat_data
+     - in
+     - 160
+     - north
+     -
+   * - col_in_cmd_valid
+     - in
+     - 1
+     - north
+     -
+   * - col_in_cmd_kind
+     - in
+     - 1
+     - north
+     -
+   * - col_in_cmd_bank
+     - in
+     - 1
+     - north
+     -
+   * - col_in_cmd_data
+     - in
+     - 46
+     - north
+     -
+   * - col_out_*
+     - out
+     - as col_in_*
+     - south
+     - col_in_* registered once
+   * - res_in_data
+     - in
+     - 64
+     - north
+     - result chain from the tile above (0 into tile 0)
+   * - res_out_valid
+     - out
+     - 1
+     - south
+     - the tile's own channel is in res_out_data[7:0]
+   * - res_out_channel
+     - out
+     - 2
+     - south
+     - channel of that byte, 0 R to 3 A
+   * - res_out_data
+     - out
+     - 64
+     - south
+     - {res_in_data[55:0], own channel byte}, registered
+
+The tile registers rst_in_n into rst_q every clock and drives rst_out_n from
+rst_q. Its own logic is in reset while rst_q is low, or while rst_in_n is low
+in scan mode. col_out_* is col_in_* delayed by one clock, except the row
+position of a span start command (cmd_kind 1), for which col_out_cmd_data[16:0]
+is col_in_cmd_data[16:0] + col_in_cmd_data[29:17]. res_in_data[63:56] is
+not read: the oldest byte leaves the chain in each tile.
+
+A sample command at the north pins in clock 0 puts channel R at the south
+pins in clock 16, G in 17, B in 18 and A in 19. res_out_valid is high in
+exactly those four clocks for each sample, and res_out_channel counts 0 to 3
+with them.
+
+Tile port timing
+~~~~~~~~~~~~~~~~
+
+Every tile data port is registered at the boundary, and every north to south
+path between tiles is one flop-to-flop hop across abutting pin rows. The
+budgets are in the plan.

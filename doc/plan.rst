@@ -370,6 +370,13 @@ clocks from command to last channel, and a command is at most three clocks
 after the beat that completes its footprint (bus rule 3), so the limit holds
 with no spare clock.
 
+A sample that the sequencer holds for result credits is measured from the
+later of these and the clock at which the first bus cycle after its
+reservation reaches the tile. The result port has no ready and the receiver
+may hold its credits for any time, so no design with finite result storage can
+bound the latency from the completing beat alone. The interface notes give the
+exact rule.
+
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
@@ -377,3 +384,342 @@ TAPS_PER_CLOCK in edi_tile is 12, a parameter default that no instance
 overrides. Throughput is 16 x TAPS_PER_CLOCK / 48 samples per clock. Of the
 accepted range 6 to 12, only 6 and 12 divide the 48 tap-channels of a sample,
 and 6 would need a pipeline re-cut to keep the latency limit.
+
+Levels and units
+----------------
+
+The block has two levels, the tile macro and the top that instantiates it
+sixteen times. The cell figures are our estimates before synthesis, with scan
+flops, and the first synthesis count replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - contents
+     - cells (estimate)
+   * - edi_tile
+     - edi_tile_chain
+     - column bus and result chain registers, row position adder, reset chain
+     - 700
+   * - edi_tile
+     - edi_tile_capture, edi_tile_bank
+     - row select, two window banks with column buffers, luma and span state,
+       sample copies
+     - 7,500
+   * - edi_tile
+     - edi_gradient
+     - Prewitt sums, magnitude, direction and strength
+     - 3,000
+   * - edi_tile
+     - edi_weights
+     - tap offsets for four directions, stretch, distances, weight and
+       reciprocal tables
+     - 8,500
+   * - edi_tile
+     - edi_filter
+     - twelve 10 x 8 multipliers, adder tree, reciprocal multiply, round and
+       clamp
+     - 8,300
+   * - edi_tile
+     - total
+     -
+     - 28,000, plus about 9% of area for the per-sample copies
+   * - edi_top
+     - edi_cfg, edi_cfg_cdc
+     - register port, bank snapshot and its handshake
+     - 600
+   * - edi_top
+     - edi_span_seq
+     - span entries for two banks, last-position multiply, credit counter,
+       issue plan
+     - 2,000
+   * - edi_top
+     - edi_distributor, edi_column_buffer
+     - texel port, edge row replacement, six column slots of four beats
+       (3,840 flops), column queues per bank, bus registers
+     - 8,500
+   * - edi_top
+     - edi_collector
+     - three channel stages, hold for beats 1 to 3, result register
+     - 1,200
+   * - edi_top
+     - edi_credit_return, reset synchronizers
+     - credit pipeline from the south strip, four synchronizers
+     - 50
+   * - edi_top
+     - total own cells
+     -
+     - about 12,500
+
+The top figures are counted from the registers in the RTL with an allowance
+for their logic, so they are estimates too. The column store that the second
+review's span-change case called for (see the design review) holds six
+columns of 640 bits and is about two thirds of the top, which puts the top
+slightly above the 12,000 cells that the requirements give for it.
+
+Wrappers edi_clock_gate (kit clock gate with its test enable), edi_sync
+(two-flop synchronizer) and edi_reset_sync (synchronizer with a scan_mode
+bypass) are used at both levels. One module per file.
+
+Clocks, resets and modes
+------------------------
+
+- core_clk runs at 925.9 ps and cfg_clk at 4.0 ns, asynchronous to each
+  other. Setup uncertainty is 28 ps and hold uncertainty 8 ps, with 5% OCV
+  on cells and nets. Hold is also checked at FF.
+- The modes are func (scan_en 0, scan_mode 0) and shift (scan_en 1,
+  scan_mode 1, both clocks at 5 ns). The sign-off limits use these names.
+- The only crossings are the register bank snapshot with its request and
+  acknowledge toggles (each through edi_sync, the snapshot held stable until
+  the acknowledge returns) and the reset copies. The core copy of the bank is
+  read only when a span is taken.
+- Flops have synchronous resets only, because no ASAP7 scan flop has an
+  asynchronous reset. Both reset inputs are synchronized for assertion and
+  release in each domain by edi_reset_sync, so a reset acts two edges after
+  the port and the clocks must run for its minimum length.
+- The core reset reaches the tiles through the rst_in_n to rst_out_n chain,
+  one register per tile, so a column leaves reset from north to south over
+  eight clocks.
+- The interface notes give the minimum lengths, the release order, the
+  first edge at which a credit counts and what each port does around a
+  reset.
+
+Floorplan
+---------
+
+The tile outline comes from the cell estimate:
+
+- 28,000 cells at about 0.14 um2 each with scan flops is 3,920 um2,
+- the per-sample copies add about 9%, giving 4,270 um2,
+- at 58% starting utilization the tile needs 7,370 um2,
+- at about 4:1 that is about 172 x 43 um, long edges north and south.
+
+The outline is fixed from the first synthesis count, not from this estimate.
+
+The die follows from two columns of eight tiles:
+
+- width 2 x 172 um + a 10 um centre channel = 354 um,
+- height 8 x 43 um + 7 x 4 um channels + a 10 um north strip + an 8 um south
+  strip = 390 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - die
+     - about 354 x 390 um
+   * - tile columns
+     - west column rows 0 to 7, east column rows 8 to 15, tile 0 of each at
+       the north. The west column is mirrored (MY) so both clock edges face
+       the centre channel.
+   * - centre channel
+     - 10 um, clock trunk and tap cells
+   * - channels in a column
+     - 4 um, routing only, where the abutting pin rows meet
+   * - north strip
+     - 10 um: register file, sequencer, distributor, facing the north pins
+       (see below)
+   * - south strip
+     - 8 um: collector, facing the result pins
+   * - taps
+     - placed by the floorplan script in channel and margin rows, which are
+       too short for the stock tap placement
+   * - layers
+     - tiles route to M6. The top routes to M7 and crosses the tiles on M7
+       (credit return, scan). M8 and M9 carry power only.
+
+The north strip was sized before the distributor's column store was
+designed. The store's 3,840 flops take about 1,400 um2 as SDFHx1 scan flops
+(0.36 um2 each), and with the rest of the north strip's logic we estimate
+about 2,270 um2 of cells against 3,540 um2 of strip, which is 64%. At the
+tiles' 58% the strip would need about 11 um, so its height is set from the
+first synthesis count together with the tile outline, and the die may grow to
+about 354 x 391 um.
+
+Pins
+~~~~
+
+A tile has 286 pins on its north edge and 289 on its south edge (the result
+chain's valid and channel have no north partner). They are on M5, whose
+pitch is 48 nm, and every north pin is on the same track as its south partner.
+At one pin per four tracks the busiest edge uses about 56 um of the 172 um.
+core_clk, scan_en and scan_mode are on M4 on the short edge that faces the
+centre channel.
+
+The top has about 330 pins on the north edge (clocks, resets, register, span,
+texel, scan_in, scan_en, scan_mode) and 149 on the south edge (result port and
+scan_out). core_clk enters at the middle of the north edge, at the centre
+channel.
+
+Port budgets
+~~~~~~~~~~~~
+
+The sign-off limits give the outside delay of each top port, measured from
+the mean clock arrival at the port registers. Every port that a budget binds
+is registered at the boundary, and the rest of the period is left inside,
+less the 28 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - clock
+     - outside
+     - inside
+   * - texel (tex_valid, tex_data in, tex_ready out)
+     - core_clk
+     - 370 ps
+     - 528 ps
+   * - span (span_valid, span_data in, span_ready out)
+     - core_clk
+     - 415 ps
+     - 483 ps
+   * - result (res_valid, res_data out, res_credit in)
+     - core_clk
+     - 465 ps
+     - 433 ps
+   * - register (cfg\_ ports)
+     - cfg_clk
+     - 1.6 ns
+     - 2.37 ns
+   * - every port in shift mode
+     - 5 ns
+     - 2.0 ns (40%)
+     - 2.97 ns
+
+Ports are driven by BUFx2_ASAP7_75t_R and loaded with 4 fF. The inside share
+holds one flop and the wire to the pin, so it has a large margin, and the
+texel pins face the distributor's registers across the north strip.
+
+The tile's budgets come from the hop between tiles. Every data path across a
+tile boundary is one flop in the upper tile, its south pin, the abutting north
+pin and one flop in the lower tile, so both tiles share one period:
+
+- the two inside shares plus the clock skew between the two flops must fit in
+  925.9 - 28 = 897.9 ps,
+- the skew between the flops is at most 25 ps between tile clock pins plus
+  37 ps between two port registers, each of which arrives within 18 ps of its
+  tile's mean port-register arrival, so 62 ps,
+- that leaves 836 ps, split equally: 418 ps inside each tile, so an outside
+  delay of 480 ps on every north and south data pin,
+- for hold, the tile's ports take no credit from outside (a minimum of 0 in
+  both directions), and hold across the hop is judged at the top, where the
+  tiles are timed by their Liberty models and again flat.
+
+The 18 ps window of the port registers is a budget of the tile's clock tree
+and is checked by our skew script on the routed tile.
+
+Clock tree
+~~~~~~~~~~
+
+core_clk enters at the middle of the north edge. A trunk of placed buffers
+runs down the centre channel and drives the tile pairs, whose clock pins face
+each other across it. The tree is balanced from the die centre, and cfg_clk
+has a small tree of its own in the north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - limit
+     - plan
+   * - tile clock pin to any tile flop
+     - 350 ps
+     - 280 ps
+   * - skew inside a tile
+     - 80 ps
+     - 70 ps
+   * - skew between tile clock pins, every corner
+     - none
+     - 25 ps
+   * - block root to tile clock pin
+     - none
+     - 200 ps
+   * - block root to any flop
+     - 595 ps
+     - 480 ps
+   * - skew over the block
+     - 100 ps
+     - 95 ps
+
+Every tile has the same internal spread, so the block's skew is the tile's
+70 ps plus the 25 ps between tile pins. That is why the tile plans 70 ps
+rather than its own limit of 80. The top's registers are balanced to arrive
+inside the window of the tile flops, so they add nothing to the 95 ps.
+
+Power grid
+~~~~~~~~~~
+
+The tile has M1 and M2 rails, M5 straps and M6 straps, and its M6 straps are
+its supply pins. The top has an M8 and M9 mesh, joined to the tiles' M6
+through M7 and to the strips' own grid. The block is fed from the SoC's bump
+array: VDD and VSS bumps 16 um wide, each net's bumps 50 um apart, given to
+sign-off as source points on the M9 straps under each bump. The M9 straps are
+therefore aligned with the bump columns of their own net.
+
+The drops of the two levels add, so the 2% static limit is shared out per
+rail as 0.5% inside the tile and 1.5% at the top, from the bumps to the
+tiles' M6 pins and the strips' rails.
+
+Scan
+~~~~
+
+- Flops are mapped to DFFHQN cells (DFFHQx4 has no scan twin) and swapped to
+  SDFH cells after the floorplan.
+- Each tile has eight chains, stitched by location from scan_in on the north
+  edge to scan_out on the south edge. scan_out of tile k feeds scan_in of
+  tile k + 1, so a tile column forms eight chains of about 6,000 flops
+  (estimate).
+- The top adds two core_clk chains and one cfg_clk chain, 19 chains in all:
+  scan_in[7:0] to the west column, [15:8] to the east column, [17:16] the
+  top's core_clk chains and [18] its cfg_clk chain.
+- The clock gates are ICG cells whose test enable is driven by scan_en.
+- scan_mode bypasses every reset synchronizer, and in a tile it takes the
+  reset from rst_in_n.
+
+Vt
+~~
+
+Cells are LVT and RVT by default. SLVT is used only where timing repair needs
+it, and it stays at most 32% of the cells at each level.
+
+Throughput and frame
+--------------------
+
+Each tile does 12 tap multiplies per clock and a sample needs 48 (12 taps, four
+channels), so sixteen tiles give 16 x 12 / 48 = 4 samples per clock. One
+sampler's share of a 3840 x 2160 frame is 3840 x 2160 / 8 = 1,036,800
+samples, which is 259,200 clocks, or 240.0 us at 1.08 GHz. The requirement
+gives 240 us for this pass, so the steady rate meets it exactly and leaves
+nothing for the first fill of 58 to 61 clocks (derived from the RTL), which
+makes the frame 240.06 us. Every span change must also be free. The
+distributor's six column slots make that true for steps up to 0.5 with spans
+of 16 or more columns, which covers upscaling a 1920 x 1080 source. The
+interface notes give the rate for other spans and steps.
+
+Measurements
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - where it is measured
+   * - period, uncertainty, port budgets, cells, IR drop per level, top
+       routing layer
+     - the locked sign-off limits of edi_tile and edi_top
+   * - 4 samples per clock
+     - top bench, workload run: FIGURE samples_per_kcycle is result samples
+       x 1,000 / (last result beat cycle - first result beat cycle + 1) over
+       back-to-back spans of at least 64 columns at step 0.5, goal at least
+       4000
+   * - latency at most 22 clocks
+     - assertion on every sample in the tile bench, which also prints the
+       figure from the completing beat alone
+   * - tile and block insertion delay and skew, port-register window, SLVT
+       share, partner pins, Liberty within 10 ps of the routed tile, flat
+       timing
+     - the project's own scripts

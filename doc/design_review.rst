@@ -1,0 +1,232 @@
+leerfish-edi design review
+==========================
+
+The plan was reviewed against the requirements before design work by working
+concrete cases through it, and later checked again the same way. Each row is
+a fault that such a case showed, with its severity, the fix that the plan and
+the interface notes now carry (or the reason for none), and the test or run
+that covers it. Rows 1 to 14 come from the first review and rows 15 to 19
+from the second. A run marked "not yet run" names a test that is planned but
+does not exist yet.
+
+Tile bench runs are named by their case and row (for example case=workload
+row=0), and top bench runs by their test and case (for example test=workload
+case=workload). Every top bench test checks every result beat against the
+reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - 1
+     - The tap register is reloaded by the next two samples while the channel
+       multiplies still read it, so channels G to A of sample n use the
+       texels of samples n + 1 and n + 2. The reciprocal has the same fault.
+     - serious
+     - Every value that a sample reads after its start travels with it down
+       the pipeline: taps to the last channel multiply, the reciprocal to the
+       last normalize.
+     - tile bench, case=step_limits_one and case=random_a at row 0
+       (back-to-back samples with distinct footprints at full rate,
+       bit-exact)
+   * - 2
+     - At step 1.0 beat 0 of column c + 1 overwrites the slot of column c - 4
+       one clock before sample n's gradient reads it. At step 0.5 with a
+       credit withheld, the distributor overwrites a column that a waiting
+       sample needs.
+     - serious
+     - A sample copies its 5 x 5 luma with its taps when it starts. A column
+       shifts into the window only at beat 3, and beat 3 goes on the bus only
+       after the last sample that needs the replaced column has started.
+       While the sequencer waits for credits, new columns stay in the
+       distributor's column store.
+     - tile bench, case=step_limits_one row=0, and top bench, test=credits
+       case=workload (step 0.5, credits withheld in mid-span)
+   * - 3
+     - At step 2/3 with one band per span, tile 1's row offset is 0 in one
+       band and 1 in the next, so during the preload the last span start
+       command sets the rows of both spans. Fraction, threshold and stretch
+       limit mix the same way.
+     - serious
+     - Span state is held per window bank. The span start command carries
+       its bank and goes ahead of the first preload beat, and each sample
+       carries its values with it.
+     - tile bench, case=bands_two_thirds at rows 1 and 15
+   * - 4
+     - Tile 0's footprint completes in beat 0, three clocks before the
+       command that rides beat 3, so 3 + 19 = 22 clocks leaves no spare. A
+       second sample on a shared footprint leaves 23 clocks after its beat.
+     - serious
+     - The pipeline is 19 clocks from command to last channel, with the tap
+       offsets of all four directions computed beside the gradient. Latency
+       is measured from the later of the completing beat and four clocks
+       after the previous command, because no design with one sample per
+       four clocks can start a shared footprint's second sample sooner.
+     - tile bench assertion on every sample, case=step_limits_one row=0 and
+       case=workload row=0 (the bench also prints the figure from the beat
+       alone)
+   * - 5
+     - At 6 taps per clock each channel takes two clocks and the last channel
+       leaves four clocks later. Values 7 to 11 do not divide 48 and lower
+       the rate (2.67 samples per clock at 9).
+     - serious
+     - TAPS_PER_CLOCK stays at 12. Only 6 keeps the rate formula, and it is
+       taken only with a pipeline re-cut that meets 22 clocks.
+     - first synthesis count in runs/ with the value chosen (not yet run)
+   * - 6
+     - A 4-slot receiver reset with the block returns its credits in the
+       first cycles after reset, while the credit input is still in reset, so
+       the block never holds the four credits that a sample column needs.
+     - serious
+     - The credit input stage and counter run from the synchronizer output,
+       ahead of the tiles, and a pulse counts from edge 2 after core_rst_n is
+       sampled high. The receiver shares core_rst_n and returns its credits
+       no earlier. The credits for full rate are stated.
+     - top bench, test=credits: four slots returned from edge 2, and seven
+       from edge 2 with one more at edge 1
+   * - 7
+     - With the bank held until the core acknowledges, a second write waits
+       for a core held in reset, so boot code that programs the registers
+       before releasing the core hangs.
+     - serious
+     - Writes complete in the cfg_clk registers. A snapshot of the bank is
+       sent whenever the bank has changed and the handshake is free.
+     - top bench, test=registers: every register written and read with
+       core_rst_n held low
+   * - 8
+     - A cfg reset after an odd number of transfers flips the request toggle
+       and the core loads defaults, after an even number it keeps old values.
+       A core reset in mid-transfer lets the cfg side count a transfer that
+       the core never took.
+     - serious
+     - Each reset is synchronized into the other domain and resets both ends
+       of the handshake. After either reset the whole bank is sent once, and
+       span_ready stays low until it lands.
+     - top bench, test=core_reset and test=cfg_reset: each reset alone at its
+       minimum length, started in each of 40 cycles of a register transfer
+   * - 9
+     - Sixteen rows at y step 1.0 + 2^-12 with frac(y0) near 1 need 21
+       source rows, and at 1.25 they need 24, so tiles 13 to 15 read rows
+       that the column does not hold. An x step above 1.0 overruns the
+       window pacing the same way.
+     - serious
+     - Both steps are limited to 2^-12 to 1.0. Writes outside saturate and
+       read back saturated, and the model does the same.
+     - tile bench, case=step_limits_one row=15 and case=saturate_over row=15,
+       and top bench, test=registers (writes of 0, 1.0 + 1 LSB, all ones and
+       0x0001_0000 with read-back)
+   * - 10
+     - Every tile has the same internal spread, so 80 ps inside a tile plus
+       25 ps between tile clock pins is 105 ps against the block's 100.
+     - serious
+     - The tile plans 70 ps of skew inside its 80 ps limit, tile pins lie
+       within 25 ps of each other at every corner, and the top's registers
+       arrive inside the tile flops' window.
+     - skew scripts on the routed tile and flat on the routed block at SS,
+       TT and FF (not yet run, routing not built)
+   * - 11
+     - The resets were called asynchronous-assert although every flop resets
+       synchronously, so span_ready and tex_ready can accept for up to three
+       cycles after the port falls, and nothing resets with the clock
+       stopped.
+     - minor
+     - Both resets are specified as asynchronous inputs synchronized for
+       assertion and release, with their latency, running clocks for the
+       minimum length, and the fate of a transfer in the assertion window.
+     - top bench, test=core_reset and test=both_resets (resets asserted in
+       mid-traffic from random states, at their minimum length)
+   * - 12
+     - A span change needs 20 spare bus beats, so short spans lose clocks,
+       and dividing by (last - first) lets one lost clock in 1,000 still read
+       4000. Each frame also has a first fill.
+     - minor
+     - The rate is specified as a function of span width and step. FIGURE
+       samples_per_kcycle divides by the inclusive cycle count, and the frame
+       is quoted as the steady rate plus the fill.
+     - top bench, test=workload with case=workload, and with
+       case=short_spans_0p50, short_spans_0p75 and short_spans_0p90, each
+       printing its own rate
+   * - 13
+     - Rows in the 10 um centre channel are too short for the stock tap
+       placement, which left rows under 14 um beside macros without taps.
+     - minor
+     - The floorplan script places taps in channel and margin rows itself.
+     - early sign-off tap rule on the placed top (not yet run)
+   * - 14
+     - The per-sample copies of rows 1 and 2 add about 970 flops, about 9% of
+       the tile's cell area.
+     - minor
+     - The tile is planned at about 172 x 43 um and the die at about
+       354 x 390 um, and the outline is set from the first synthesis count.
+     - first synthesis count and the floorplan check (not yet run)
+   * - 15
+     - Back-to-back spans of 64 columns at step 0.5: the L1 sends all of span
+       A's columns before span B's, so only 8 of B's 20 preload beats fit
+       before B's first sample. Each span takes 268 clocks instead of 256,
+       3,821 samples per 1,000 clocks against the goal of 4000.
+     - serious
+     - The distributor buffers whole columns (six slots, queued per bank),
+       so A's trailing columns wait in the store while B's preload takes the
+       spare bus slots. No column request port is needed, and the L1 keeps
+       its simple order. Six slots hide a span change up to step 0.5 (spans
+       of 16 or more columns). Above that a change costs up to 16 clocks,
+       which the interface notes state, because the store would have to grow
+       roughly as 4 / (1 - s) columns.
+     - top bench, test=workload case=workload
+   * - 16
+     - Software writes x step 0.5, gets cfg_ack and sends a span, which is
+       taken before the snapshot reaches the core, so it runs at the old step
+       with no error. Writes of x and y step in turn can also give the new x
+       step with the old y step.
+     - serious
+     - STATUS.PENDING is set by every write and cleared when the core has
+       acknowledged a snapshot taken after it. Software reads it as 0 before
+       it sends a span that needs the writes.
+     - top bench, test=registers. Every top bench test polls PENDING after
+       programming and before its spans.
+   * - 17
+     - A core reset after beats 0 and 1 of a column: an L1 with its own reset
+       goes on with beat 2, the block takes it as beat 0 of a new span, and
+       every later column is rotated by two beats while the handshakes stay
+       correct.
+     - serious
+     - Specified: the L1 and the span source share core_rst_n, discard all
+       earlier work and restart with beat 0 of the first column of the first
+       new span. This is a rule for the sources, which the block cannot check
+       because the beats carry no index.
+     - top bench, test=core_reset (core resets at random points of the
+       traffic, with the texel driver restarted on core_rst_n)
+   * - 18
+     - The L1 pauses ten clocks after beat 0 of a tile-0 column, so beat 3
+       and the command reach the tile 13 clocks after the completing beat and
+       the last channel leaves at clock 32. Late credits for a column already
+       sent do the same.
+     - serious
+     - The distributor buffers each column and sends the beats of a column
+       that a sample rides in consecutive clocks, after that sample's credits
+       are reserved. A sample that reuses its window and waits for late
+       credits is measured from the reservation, as the interface notes
+       state. The requirement's bound, counted from the completing beat
+       alone, cannot hold for a sample held by flow control in any design
+       with finite result storage, so this stays a weakness of the
+       requirement.
+     - top bench, test=stream with +texel_gaps and test=credits check the
+       results. Latency at the tile pins of the assembled block is not yet
+       run (planned: the tile bench's latency assertion bound to every tile
+       in the top bench).
+   * - 19
+     - A span at source x = 0 needs window columns left of the image. If the
+       L1 sends a column for every window position while the distributor
+       repeats column 0 itself, the two disagree on the column count, and
+       every later column is misplaced or the block waits forever.
+     - serious
+     - Specified: the texel port carries only in-image columns, once each per
+       span and in span order. The distributor repeats the edge columns at
+       both borders and keeps the latest column of each bank for it.
+     - tile bench, case=borders, borders_1x1, borders_2x3 and borders_5x1, and top bench, test=stream with the
+       same cases

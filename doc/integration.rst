@@ -1,0 +1,210 @@
+leerfish-edi integration notes
+==============================
+
+leerfish-edi is the edge-directed interpolation sampler of one shader core's
+texture unit, one of eight in the GPU. It is delivered as a hard block on
+ASAP7, planned at about 354 x 390 um from the cell estimate, with sixteen
+copies of the filter tile (edi_tile) placed as macros under a top level
+(edi_top). The texture L1 abuts its north edge, where the span, texel and
+register ports are, and the result receiver sits at its south edge.
+
+The RTL of both levels exists. Routing and the hand-off views are not built
+yet, so everything below about them is the plan, and the outline is fixed
+from the first synthesis count.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - root
+     - notes
+   * - core_clk
+     - 925.9 ps (1.08 GHz)
+     - middle of the north edge, at the centre channel
+     - shared with the texture L1 and the shader core. Block root to any
+       flop is at most 595 ps with at most 100 ps of skew, so the block can
+       be balanced with them.
+   * - cfg_clk
+     - 4.0 ns
+     - north edge, beside the register port
+     - asynchronous to core_clk. Only the register bank crosses, through a
+       request and acknowledge handshake inside the block.
+
+In scan shift both clocks run at 5 ns. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in every mode.
+
+Resets
+------
+
+core_rst_n and cfg_rst_n are asynchronous, active low, and synchronized
+inside the block for assertion and release, so both clocks must run while
+either is low.
+
+- Hold either reset low for at least 52 core_clk cycles and 12 cfg_clk
+  cycles.
+- The two may be released in either order, and either may be used alone.
+- The texture L1, the span source and the result receiver must be reset by
+  core_rst_n with the block. After a core reset they discard all earlier work,
+  and the L1 starts again with beat 0 of the first column of the first new
+  span.
+- The receiver returns its slots as res_credit pulses from the second core_clk
+  edge after the first one that samples core_rst_n high. A pulse one edge
+  earlier is lost. A receiver that releases core_rst_n without regard to
+  core_clk waits until its own third edge.
+- span_ready rises no earlier than the twelfth core_clk edge after the first
+  one that samples core_rst_n high, once the tile reset chain has run and the
+  register bank has reached the core.
+
+The interface notes give the edge-by-edge behaviour.
+
+Ports
+-----
+
+Every port that a budget binds is registered at the block boundary. The
+budgets are the outside delay, measured from the mean clock arrival at the
+port registers, and the block is built and signed off with every port driven
+by BUFx2_ASAP7_75t_R and loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - edge
+     - clock
+     - outside delay
+     - partner
+   * - register (cfg_req, cfg_write, cfg_addr, cfg_wdata, cfg_ack, cfg_rdata)
+     - north
+     - cfg_clk
+     - 1.6 ns
+     - register master
+   * - span (span_valid, span_data, span_ready)
+     - north
+     - core_clk
+     - 415 ps
+     - shader core span source
+   * - texel (tex_valid, tex_data, tex_ready)
+     - north
+     - core_clk
+     - 370 ps
+     - texture L1, abutting
+   * - result (res_valid, res_data, res_credit)
+     - south
+     - core_clk
+     - 465 ps
+     - result receiver
+   * - scan (scan_en, scan_mode, scan_in in, scan_out out)
+     - north (in), south (out)
+     - shift clocks
+     - 40% of 5 ns
+     - test controller
+
+The budgets are given for both directions of each port. The pin order and
+layers are given in the pin-order file, and the top routes up to M7.
+
+Result receiver
+---------------
+
+The result port has no ready. The receiver gives the block one res_credit
+pulse per free slot, and the block sends one beat (four RGBA8 samples) per
+credit. The block holds no credits after a core reset and counts at most 255,
+so the receiver must have between 4 and 255 slots.
+
+For full rate the receiver needs 39 + Q slots, where Q is the number of
+core_clk edges from the edge at which it takes a beat to the edge at which the
+block samples the matching pulse. A receiver that drives res_credit from a
+register loaded with the beat has Q = 1 and needs 40 slots. Fewer slots lower
+the rate in proportion but are otherwise safe.
+
+Texture L1
+----------
+
+For each span, in the order in which the block took the spans, the L1 sends
+the source columns inside the image that the span's window touches, each once
+and in rising order, four 160-bit beats per column. Rows outside the image may
+carry any value, and the block repeats the edge columns and rows itself. The
+beats carry no index, so a column that is cut short by anything other than
+core_rst_n cannot be recovered. The interface notes give the exact column
+range and beat layout.
+
+The distributor holds up to six columns, so the L1 can run ahead of the
+filter by that much. With an L1 that never pauses, back-to-back spans at steps
+up to 0.5 and of 16 or more columns run at the full rate of four samples per
+clock.
+
+Programming
+-----------
+
+The register port is a four-phase request and acknowledge handshake on
+cfg_clk, and cfg_ack rises one cfg_clk cycle after the block samples cfg_req.
+Writes always complete, even while the core is in reset. To change the
+settings of later spans:
+
+1. write X_STEP, Y_STEP, SRC_SIZE, EDGE_THRESHOLD and STRETCH_LIMIT as
+   needed,
+2. read STATUS until PENDING is 0,
+3. send the spans that need the new values.
+
+Spans sent before PENDING reads 0 may use the old values, the new ones or a
+mix. Steps outside 2^-12 to 1.0 saturate.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - plan
+   * - outline
+     - about 354 x 390 um, which may grow to about 354 x 391 um if the north
+       strip needs more room for the distributor's column store
+   * - north edge
+     - core_clk (at the middle), cfg_clk, core_rst_n, cfg_rst_n, register,
+       span and texel ports, scan_in, scan_en, scan_mode, about 330 pins
+   * - south edge
+     - result port and scan_out, 149 pins
+   * - routing
+     - the block uses M1 to M7. M8 and M9 carry power only.
+   * - power
+     - VDD and VSS pins are the M9 straps. They are placed over the SoC's
+       bumps (16 um wide, each net's bumps 50 um apart), so the block needs the
+       bump map before its grid is final.
+   * - IR drop
+     - at most 2% static per rail inside the block, of which 0.5% is in the
+       tiles and 1.5% at the top. The SoC grid above M9 is not in this budget.
+
+Hand-off views
+--------------
+
+These are planned and not built yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - level
+   * - LEF, GDS, Liberty at SS, TT and FF (within 10 ps of the routed tile at
+       every port)
+     - edi_tile
+   * - routed database and GDS (tiles merged), netlist, SPEF, SDC by mode
+     - edi_top
+   * - pin-order file: the tile's north and south partner pins and the top's
+       pins by edge, in order
+     - both
+
+Scan
+----
+
+The block has 19 scan chains, shifted at 200 MHz with scan_en and scan_mode
+both high. scan_in[7:0] and scan_in[15:8] run through the west and east tile
+columns (tile 0 to tile 7, about 6,000 flops each, estimate), scan_in[17:16]
+are the top's two core_clk chains and scan_in[18] its cfg_clk chain. Every
+scan_in is on the north edge and every scan_out on the south edge. scan_en
+also forces the clock gates on, and scan_mode bypasses the reset
+synchronizers so that the resets come straight from the ports. In the RTL the
+chains are not stitched yet, and scan_out is 0.
