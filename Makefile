@@ -47,16 +47,13 @@ $(eval $(call content_stamp,tile-place,$(TILE_DIR)/2_2_scan.odb $(call tile_inpu
 $(TILE_DIR)/2_place.odb: $(call stamp,tile-place)
 	$(call tile_stage,2_3_detail_place)
 
-# Views of the placed tile, which the top is placed against.
+# Views of the placed tile, which the top is placed against. They are made
+# with the routed views in mk/tile_backend.mk.
 TILE_VIEWS = $(TILE_DIR)/place_views
-$(eval $(call content_stamp,tile-views,$(TILE_DIR)/2_place.odb $(call tile_inputs,3_views)))
-$(TILE_VIEWS)/edi_tile.lef $(TILE_VIEWS)/edi_tile_ss.lib &: $(call stamp,tile-views)
-	$(call tile_stage,3_views)
 
-.PHONY: floorplan-tile place-tile views-tile
+.PHONY: floorplan-tile place-tile
 floorplan-tile: $(TILE_DIR)/1_floorplan.odb
 place-tile: $(TILE_DIR)/2_place.odb
-views-tile: $(TILE_VIEWS)/edi_tile.lef
 
 # TOP
 TOP_DIR = build/edi_top
@@ -132,3 +129,30 @@ ci-flow: place-tile early-tile check-floorplan-tile
 
 early-tile: $(TILE_DIR)/2_place.odb
 	signoff run -j $(THREADS) signoff/edi_tile.toml --early $(TILE_DIR)/2_place.def
+
+# FUNCTION CHECKS
+# The bench runs at each level, and the mutants drawn against them.
+CI_JOBS ?= 8
+CI_DIR = build/ci
+
+.PHONY: function-tile function-top
+function-tile:
+	signoff run -j $(CI_JOBS) signoff/edi_tile.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-tile
+
+function-top:
+	signoff run -j $(CI_JOBS) signoff/edi_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-top
+
+# EARLY CHECK OF THE TOP
+# The placed top is judged against the placed tile's views.
+.PHONY: early-top
+early-top: $(TOP_DIR)/2_place.odb $(TILE_VIEWS)/edi_tile_tt.lib $(TILE_VIEWS)/edi_tile_ff.lib
+	signoff run -j $(THREADS) signoff/edi_top.toml -D tile_views=$(TILE_VIEWS) \
+	  --early $(TOP_DIR)/2_place.def --out $(CI_DIR)/early-top
+
+# The netlist that the placement flow ends with must equal the RTL.
+.PHONY: equiv-placed-tile
+equiv-placed-tile: $(TILE_DIR)/2_place.odb
+	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE_DIR)/2_place.v
+
+.PHONY: ci
+ci: function-tile function-top ci-flow equiv-placed-tile place-top early-top check-floorplan-top

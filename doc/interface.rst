@@ -220,8 +220,10 @@ ready and must have a free slot for each credit that it has returned.
 Credits
 ~~~~~~~
 
-After a core reset the block holds no credits. Each res_credit pulse (high for
-one cycle) returns one slot, and the block sends a beat only against a credit.
+After a core reset the block holds no credits. Each core_clk edge at which
+res_credit is sampled high returns one slot, so a receiver may hold it high
+for several cycles to return several slots. The block sends a beat only
+against a credit.
 The sequencer reserves the four credits of a sample column before it issues
 the sample, or, for a sample that rides a new texel column, before that
 column's beat 0 goes to the tiles. A pulse reaches the credit counter three
@@ -330,7 +332,8 @@ never comes later than the first for such a sample.
 Registers
 ---------
 
-Addresses are byte addresses, and every register is 32 bits. Unmapped addresses
+Addresses are byte addresses, and every register is 32 bits. An address that
+is not a multiple of 4 is unmapped. Unmapped addresses
 read 0 and ignore writes. Bits not listed read 0.
 
 .. list-table::
