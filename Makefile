@@ -55,6 +55,8 @@ TILE_VIEWS = $(TILE_DIR)/place_views
 floorplan-tile: $(TILE_DIR)/1_floorplan.odb
 place-tile: $(TILE_DIR)/2_place.odb
 
+include mk/tile_backend.mk
+
 # TOP
 TOP_DIR = build/edi_top
 TOP_NETLIST ?= $(TOP_SYNTH_DIR)/edi_top.v

@@ -459,6 +459,40 @@ review's span-change case called for (see the design review) holds six
 columns of 640 bits and is about two thirds of the top, which puts the top
 slightly above the 12,000 cells that the requirements give for it.
 
+First synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis at SS with LVT and RVT cells (run r01 in the run records)
+gave these counts, before scan flops and layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - clock gates
+     - cell area
+     - estimate
+   * - edi_tile
+     - 18,778
+     - 4,277
+     - 26
+     - 2,736 um2
+     - 28,000
+   * - edi_top, own cells
+     - 12,542
+     - 6,290
+     - 44
+     - 2,505 um2
+     - 12,000
+
+The tile is a third below its estimate, and the top a little above it. We
+keep TAPS_PER_CLOCK at 12. A smaller count gives no reason to re-cut the
+pipeline, and 12 is the largest accepted value and the only one that meets
+both the rate and the latency. Nothing was added to or taken from the
+function to move the count. The outline below is set from these counts.
+
 Wrappers edi_clock_gate (kit clock gate with its test enable), edi_sync
 (two-flop synchronizer) and edi_reset_sync (synchronizer with a scan_mode
 bypass) are used at both levels. One module per file.
@@ -497,12 +531,21 @@ The tile outline comes from the cell estimate:
 - at about 4:1 that is about 172 x 43 um, long edges north and south.
 
 The outline is fixed from the first synthesis count, not from this estimate.
+From 2,736 um2 of cells, plus 0.073 um2 for each of the 4,277 flops when it
+becomes a scan flop, the tile holds about 3,048 um2 of cells. At 58% that
+needs about 5,255 um2 of core. At about 4:1 the tile is 143.424 x 36.72 um
+(17 groups of 2.16 um of rows, and a whole number of M5 tracks), with
+142.992 x 36.72 um (5,251 um2) of core.
 
-The die follows from two columns of eight tiles:
+The die follows from two columns of eight tiles. The plan's estimate was
+354 x 390 um (2 x 172 um + a 10 um centre channel, and 8 x 43 um + seven 4 um
+channels + a 10 um north strip + an 8 um south strip). From the synthesized
+tile it is 299.0 x 356.4 um:
 
-- width 2 x 172 um + a 10 um centre channel = 354 um,
-- height 8 x 43 um + 7 x 4 um channels + a 10 um north strip + an 8 um south
-  strip = 390 um.
+- width: two tiles with their halos and a 9.96 um centre channel, on the
+  placement grid,
+- height: eight tiles at a 41.04 um pitch (4.32 um channels), a 19.44 um
+  north strip and an 8.64 um south strip.
 
 .. list-table::
    :header-rows: 1
@@ -510,20 +553,20 @@ The die follows from two columns of eight tiles:
    * - item
      - plan
    * - die
-     - about 354 x 390 um
+     - 299.0 x 356.4 um (estimate before synthesis 354 x 390 um)
    * - tile columns
      - west column rows 0 to 7, east column rows 8 to 15, tile 0 of each at
        the north. The west column is mirrored (MY) so both clock edges face
        the centre channel.
    * - centre channel
-     - 10 um, clock trunk and tap cells
+     - 9.96 um, clock trunk and tap cells
    * - channels in a column
-     - 4 um, routing only, where the abutting pin rows meet
+     - 4.32 um, routing only, where the abutting pin rows meet
    * - north strip
-     - 10 um: register file, sequencer, distributor, facing the north pins
+     - 19.44 um: register file, sequencer, distributor, facing the north pins
        (see below)
    * - south strip
-     - 8 um: collector, facing the result pins
+     - 8.64 um: collector, facing the result pins
    * - taps
      - placed by the floorplan script in channel and margin rows, which are
        too short for the stock tap placement
@@ -532,12 +575,10 @@ The die follows from two columns of eight tiles:
        (credit return, scan). M8 and M9 carry power only.
 
 The north strip was sized before the distributor's column store was
-designed. The store's 3,840 flops take about 1,400 um2 as SDFHx1 scan flops
-(0.36 um2 each), and with the rest of the north strip's logic we estimate
-about 2,270 um2 of cells against 3,540 um2 of strip, which is 64%. At the
-tiles' 58% the strip would need about 11 um, so its height is set from the
-first synthesis count together with the tile outline, and the die may grow to
-about 354 x 391 um.
+designed. The store's 3,840 flops and the rest of the north strip's logic
+came to 6,290 flops at the first synthesis, so the strip is 19.44 um high
+(44% of its rows are filled after placement, run r03), and the south strip
+8.64 um.
 
 Pins
 ~~~~
@@ -545,7 +586,7 @@ Pins
 A tile has 286 pins on its north edge and 289 on its south edge (the result
 chain's valid and channel have no north partner). They are on M5, whose
 pitch is 48 nm, and every north pin is on the same track as its south partner.
-At one pin per four tracks the busiest edge uses about 56 um of the 172 um.
+At one pin per four tracks the busiest edge uses about 56 um of the 143 um.
 core_clk, scan_en and scan_mode are on M4 on the short edge that faces the
 centre channel.
 

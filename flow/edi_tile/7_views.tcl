@@ -1,0 +1,28 @@
+source flow/common.tcl
+
+read_db $results/6_final.odb
+
+# VIEW CONSTRAINTS
+# As for the placed views, the SDC is copied without its driving cells. The
+# port delays of the copy follow the built tree.
+set corner $::env(FLOW_VIEW_CORNER)
+set file [open $::env(FLOW_SDC)]
+set lines [split [read $file] \n]
+close $file
+set view_sdc $results/route_views_$corner.sdc
+set file [open $view_sdc w]
+puts $file [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+close $file
+read_spef $results/6_final.spef
+set ::clock_tree_built 1
+read_constraints $view_sdc
+
+# VIEWS
+# One corner a session, as for the placed views. The model keeps the 5%
+# derates of the SDC, so its arcs give the tile's own timing with OCV.
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $results/edi_tile.lef
+}
+write_timing_model -library_name edi_tile_$corner -cell_name edi_tile $results/edi_tile_$corner.lib
+report_worst_slack -max
+report_worst_slack -min
