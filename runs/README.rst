@@ -1,0 +1,97 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. WNS and TNS
+are setup at SS in func mode with 28 ps uncertainty and 5% derates; before
+the clock tree they use ideal clocks and placement estimates of the wires.
+A dash means that the stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - r01
+     - cbf36b0
+     - edi_tile
+     - synthesis
+     - +93 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 2,736
+   * - r01
+     - bd98251
+     - edi_top
+     - synthesis
+     - +94 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 2,505
+   * - r02a
+     - cbf36b0
+     - edi_tile
+     - detailed placement
+     - -42.1
+     - -203.7
+     - -
+     - -
+     - -
+     - -
+   * - r02b
+     - cbf36b0
+     - edi_tile
+     - detailed placement
+     - +22.2
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - r02c
+     - 3073436
+     - edi_tile
+     - detailed placement
+     - +51.5
+     - 0
+     - -
+     - -
+     - -
+     - 3,173 (60.4%)
+   * - r03a
+     - bd98251
+     - edi_top
+     - detailed placement
+     - -249.9
+     - -249.9
+     - -
+     - -
+     - -
+     - -
+   * - r03b
+     - fd77808
+     - edi_top
+     - detailed placement
+     - +74.1
+     - 0
+     - -
+     - -
+     - -
+     - -
+
+Records:
+
+- r01_first_synthesis.rst: cell counts, TAPS_PER_CLOCK and the outline
+- r02_tile_placement.rst: the tile's floorplan and placement
+- r03_top_placement.rst: the top's floorplan and placement
