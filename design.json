@@ -11,6 +11,7 @@
     "rtl/edi_distributor.sv",
     "rtl/edi_credit_return.sv",
     "rtl/edi_collector.sv",
+    "rtl/edi_bus_check.sv",
     "rtl/edi_tile_chain.sv",
     "rtl/edi_tile_bank.sv",
     "rtl/edi_tile_capture.sv",
@@ -45,7 +46,7 @@
       "+test=stream +case=bands_two_thirds,strong_edges +span_gaps +texel_gaps +slots=4 +credit_delay=2 +seed=5",
       "+test=registers +case=saturate_zero,saturate_over,saturate_ones,saturate_wide",
       "+test=credits +case=short_spans_0p50,short_spans_0p75,short_spans_0p90,workload +slots=8 +credit_delay=6 +seed=6",
-      "+test=core_reset +case=strong_edges +seed=7",
+      "+test=core_reset +case=strong_edges +seed=7 +scan_mode",
       "+test=core_reset +case=random_a +span_gaps +texel_gaps +slots=6 +credit_delay=4 +seed=8",
       "+test=cfg_reset +case=bands_two_thirds +seed=9",
       "+test=both_resets +case=strong_edges_t8191 +seed=10"

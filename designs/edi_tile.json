@@ -2,6 +2,7 @@
   "top": "edi_tile",
   "files": [
     "rtl/edi_clock_gate.sv",
+    "rtl/edi_bus_check.sv",
     "rtl/edi_tile_chain.sv",
     "rtl/edi_tile_bank.sv",
     "rtl/edi_tile_capture.sv",
@@ -25,7 +26,7 @@
     "plusargs": [
       "+case=workload +row=0",
       "+case=step_limits_one +row=0",
-      "+case=step_limits_mixed,saturate_over +row=15",
+      "+case=step_limits_mixed,saturate_over +row=15 +scan_mode",
       "+case=bands_two_thirds +row=1",
       "+case=bands_two_thirds +row=9 +gaps +seed=2",
       "+case=random_a +row=4 +gaps +seed=3",
@@ -34,7 +35,7 @@
       "+case=borders,borders_1x1,borders_2x3,borders_5x1 +row=0",
       "+case=borders,borders_5x1 +row=15 +gaps +seed=6",
       "+case=short_spans_0p50,short_spans_0p75,short_spans_0p90 +row=7 +gaps +seed=7",
-      "+case=strong_edges,strong_edges_t8191,saturate_zero,saturate_ones,saturate_wide +row=8"
+      "+case=strong_edges,strong_edges_t8191,saturate_zero,saturate_ones,saturate_wide,diagonal_exact +row=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -77,6 +77,18 @@ module edi_tile #(
     .res_out_data      (res_out_data)
   );
 
+  // BUS RULE CHECKS
+  edi_bus_check u_bus_check (
+    .core_clk  (core_clk),
+    .reset_n   (reset_n),
+    .beat_valid(col_in_beat_valid),
+    .beat_index(col_in_beat_index),
+    .beat_bank (col_in_beat_bank),
+    .cmd_valid (col_in_cmd_valid),
+    .cmd_kind  (col_in_cmd_kind),
+    .cmd_bank  (col_in_cmd_bank)
+  );
+
   // SAMPLE TRACKING
   // sample_at[t] is high in the clock t after a sample command reached the
   // north pins in clock 0. Samples are at least four clocks apart.
