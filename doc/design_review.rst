@@ -215,10 +215,11 @@ reference model.
        alone, cannot hold for a sample held by flow control in any design
        with finite result storage, so this stays a weakness of the
        requirement.
-     - top bench, test=stream with +texel_gaps and test=credits check the
-       results. Latency at the tile pins of the assembled block is not yet
-       run (planned: the tile bench's latency assertion bound to every tile
-       in the top bench).
+     - every tile's bus rule assertions (edi_bus_check) in all top bench
+       tests, among them test=stream with +texel_gaps and test=credits with
+       credits withheld: a sample on beat 3 must find beats 0 to 2 in the
+       three clocks before. The wait of a window-reusing sample for credits
+       is not judged and stays open.
    * - 19
      - A span at source x = 0 needs window columns left of the image. If the
        L1 sends a column for every window position while the distributor
