@@ -1,9 +1,7 @@
 # TILE BACK END
-# The tile from its placed database to the routed, filled and merged layout,
-# its views at SS, TT and FF, its sign-off and its own target checks. It uses
-# the tile variables and run_stage of the Makefile, so it is included after
-# them. From the clock tree on, every stage also times hold at FF, so it gets
-# the fast libraries beside the slow ones.
+# Included after the tile section of the Makefile, whose variables and
+# run_stage it uses. From the clock tree on, every stage times hold at FF as
+# well, so it gets the fast libraries beside the slow ones.
 TILE_CORNERS = ss tt ff
 tile_libs_ss = $(SS_LIBS)
 tile_libs_tt = $(TT_LIBS)
@@ -32,7 +30,8 @@ $(TILE_DIR)/5_route.odb: $(call stamp,tile-route) | $(FF_LIBS)
 # Fill, final DEF, netlist, SDC, parasitics and the merged GDS.
 TILE_ROUTED = 5_route
 TILE_FINAL = $(addprefix $(TILE_DIR)/6_final.,odb def v sdc spef gds)
-$(eval $(call content_stamp,tile-final,$(TILE_DIR)/$(TILE_ROUTED).odb $(call tile_inputs,6_finish) scripts/gds_merge.py,$(VT)))
+$(eval $(call content_stamp,tile-final,$(TILE_DIR)/$(TILE_ROUTED).odb $(call tile_inputs,6_finish) \
+  scripts/gds_merge.py scripts/extract_parasitics.tcl,$(VT)))
 $(TILE_FINAL) &: $(call stamp,tile-final)
 	$(call backend_stage,6_finish,FLOW_ROUTED=$(TILE_ROUTED) FLOW_VT='$(VT)' FLOW_PYTHON=$(GDS_PYTHON))
 

@@ -32,9 +32,12 @@ write_verilog -remove_cells [concat $tap_cell $fillers] $results/6_final.v
 write_sdc $results/6_final.sdc
 
 # PARASITICS
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics
-write_spef $results/6_final.spef
+# OpenROAD extracts the final DEF with the platform's rules, as sign-off
+# does. The router's own extraction read about 10% more capacitance on this
+# tile, which put the models up to 8 ps off sign-off's timing at the ports.
+exec env EXTRACT_PLATFORM=$platform EXTRACT_LEFS=$::env(FLOW_LEFS) EXTRACT_DEF=$results/6_final.def \
+    EXTRACT_SPEF=$results/6_final.spef openroad -no_init -no_splash -threads 1 -exit \
+    scripts/extract_parasitics.tcl >@ stdout 2>@ stderr
 read_spef $results/6_final.spef
 
 # FINAL TIMING

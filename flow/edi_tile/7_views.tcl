@@ -18,8 +18,9 @@ set ::clock_tree_built 1
 read_constraints $view_sdc
 
 # VIEWS
-# One corner a session, as for the placed views. The model keeps the 5%
-# derates of the SDC, so its arcs give the tile's own timing with OCV.
+# One corner a session, as for the placed views. The SDC's derates go into
+# the setup and hold checks of the model, while its delays stay nominal and
+# are derated where the top reads them, as flat timing derates them.
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $results/edi_tile.lef
 }
