@@ -158,3 +158,8 @@ equiv-placed-tile: $(TILE_DIR)/2_place.odb
 
 .PHONY: ci
 ci: function-tile function-top ci-flow equiv-placed-tile place-top early-top check-floorplan-top
+
+# PICTURES OF THE ROUTED LEVELS
+.PHONY: picture-tile-routed
+picture-tile-routed: $(TILE_DIR)/6_final.def
+	$(call run_picture,$(TILE_DIR)/6_final.def,,M1 M2 M3 M4 M5 M6,800,$(TILE_DIR)/edi_tile_final.png)

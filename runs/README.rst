@@ -90,8 +90,22 @@ A dash means that the stage did not produce the figure.
      - -
      - -
 
+   * - r04
+     - 10d4243
+     - edi_tile
+     - sign-off (SIGNOFF PASS)
+     - +24.5
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 3,307 (63.3%)
+
 Records:
 
 - r01_first_synthesis.rst: cell counts, TAPS_PER_CLOCK and the outline
 - r02_tile_placement.rst: the tile's floorplan and placement
 - r03_top_placement.rst: the top's floorplan and placement
+- r04_tile_route.rst: the tile's clock tree, routing, views and sign-off
+
+signoff.csv holds the figures of the last recorded sign-off run of each level.

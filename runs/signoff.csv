@@ -1,0 +1,15 @@
+name,figure,value
+edi_tile,bench_tile_latency_clocks,22
+edi_tile,bench_tile_latency_from_beat_clocks,26
+edi_tile,cell_area_um2,3306.99
+edi_tile,core_area_um2,5250.67
+edi_tile,die_area_um2,5266.53
+edi_tile,excepted_endpoints,0
+edi_tile,exceptions,4
+edi_tile,hold_slack_ns,0.007338
+edi_tile,period_ns,0.9259
+edi_tile,power_mw,6.0157
+edi_tile,setup_slack_ns,0.024456
+edi_tile,synth_cells,18465
+edi_tile,timed_endpoints,17732
+edi_tile,wire_length_um,95030.7
