@@ -116,3 +116,12 @@ equiv-tile: $(TILE_EQUIV_DIR)/reference/edi_tile.v $(TILE_SYNTH_DIR)/edi_tile.v 
 	cd $$(realpath $(TILE_EQUIV_DIR)/run) && \
 	  { /usr/bin/time -f 'wall %e s, peak %M kB' $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; } ; \
 	  tail -20 equiv.log; exit $$status
+
+# SCAN AND RESET SIMULATION
+# A netlist runs from X on the kit's cell models with their specify blocks
+# off. The reset check runs the RTL in four states, where every register
+# starts unknown.
+# sim_netlist top, file list, sources, plusargs
+sim_netlist = $(SIM) -nospecify --timescale 1ns/1ps --top $(1) -f $(2) $(3) $(4)
+# sim_four_state top, file list, sources
+sim_four_state = $(SIM) --timescale 1ns/1ps --top $(1) -f $(2) $(3)
