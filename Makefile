@@ -163,3 +163,5 @@ ci: function-tile function-top ci-flow equiv-placed-tile place-top early-top che
 .PHONY: picture-tile-routed
 picture-tile-routed: $(TILE_DIR)/6_final.def
 	$(call run_picture,$(TILE_DIR)/6_final.def,,M1 M2 M3 M4 M5 M6,800,$(TILE_DIR)/edi_tile_final.png)
+
+include mk/verify.mk

@@ -26,13 +26,13 @@
     "plusargs": [
       "+case=workload +row=0",
       "+case=step_limits_one +row=0",
-      "+case=step_limits_mixed,saturate_over +row=15 +scan_mode",
+      "+case=step_limits_mixed,saturate_over +row=15",
       "+case=bands_two_thirds +row=1",
       "+case=bands_two_thirds +row=9 +gaps +seed=2",
       "+case=random_a +row=4 +gaps +seed=3",
-      "+case=random_b +row=11 +gaps +seed=4",
+      "+case=random_b,graded_edges +row=11 +gaps +seed=4",
       "+case=random_c,step_limits_min +row=14 +gaps +seed=5",
-      "+case=borders,borders_1x1,borders_2x3,borders_5x1 +row=0",
+      "+case=borders,borders_1x1,borders_2x3,borders_5x1 +row=0 +scan_mode",
       "+case=borders,borders_5x1 +row=15 +gaps +seed=6",
       "+case=short_spans_0p50,short_spans_0p75,short_spans_0p90 +row=7 +gaps +seed=7",
       "+case=strong_edges,strong_edges_t8191,saturate_zero,saturate_ones,saturate_wide,diagonal_exact +row=8"
