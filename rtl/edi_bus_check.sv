@@ -17,6 +17,15 @@ module edi_bus_check (
   logic [1:0] next_index [2]; // next beat index expected on each bank
   logic [2:0] since_sample;   // clocks since the last sample command, held at 4
 
+  // Simulation starts with every register unknown or random, and the tiles
+  // above pass that state on for a few clocks. The checks therefore wait
+  // until the tile has been in reset for 8 clocks in a row, as long as the
+  // column of tiles that a reset must pass.
+  logic [3:0] reset_clocks = 4'd0;
+  logic       reset_seen;
+
+  assign reset_seen = reset_clocks[3];
+
   logic sample;
   logic rides;
 
@@ -25,6 +34,9 @@ module edi_bus_check (
 
   always_ff @(posedge core_clk) begin
     if (!reset_n) begin
+      if (!reset_seen) begin
+        reset_clocks <= reset_clocks + 4'd1;
+      end
       past_valid <= '0;
       past_index <= '0;
       past_bank <= '0;
@@ -32,6 +44,9 @@ module edi_bus_check (
       next_index[1] <= '0;
       since_sample <= 3'd4;
     end else begin
+      if (!reset_seen) begin
+        reset_clocks <= 4'd0;
+      end
       past_valid <= {past_valid[1:0], beat_valid};
       past_index <= {past_index[3:0], beat_index};
       past_bank <= {past_bank[1:0], beat_bank};
@@ -51,7 +66,7 @@ module edi_bus_check (
   // three clocks before it. Otherwise its footprint can complete more than
   // three clocks ahead of the command and the 22-clock latency is lost.
   always_ff @(posedge core_clk) begin
-    if (reset_n) begin
+    if (reset_n && reset_seen) begin
       if (beat_valid) begin
         assert (beat_index == next_index[beat_bank])
           else $error("column bus: beat %0d on bank %0d, expected beat %0d", beat_index, beat_bank, next_index[beat_bank]);
