@@ -139,10 +139,10 @@ CI_DIR = build/ci
 
 .PHONY: function-tile function-top
 function-tile:
-	signoff run -j $(CI_JOBS) signoff/edi_tile.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-tile
+	signoff run -j $(CI_JOBS) signoff/edi_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-tile
 
 function-top:
-	signoff run -j $(CI_JOBS) signoff/edi_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/function-top
+	signoff run -j $(CI_JOBS) signoff/edi_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top
 
 # EARLY CHECK OF THE TOP
 # The placed top is judged against the placed tile's views.
@@ -164,4 +164,42 @@ ci: function-tile function-top ci-flow equiv-placed-tile place-top early-top che
 picture-tile-routed: $(TILE_DIR)/6_final.def
 	$(call run_picture,$(TILE_DIR)/6_final.def,,M1 M2 M3 M4 M5 M6,800,$(TILE_DIR)/edi_tile_final.png)
 
+include mk/top_backend.mk
 include mk/verify.mk
+
+# HAND-OFF VIEWS
+# The tile macro (LEF, GDS, netlist, SPEF, Liberty by corner and its pin
+# order) and the block (routed DEF, GDS with the tiles merged, netlist, SPEF,
+# SDC of each mode), copied into one folder for the chip team.
+HANDOFF_DIR = build/handoff
+HANDOFF_TILE = $(TILE_DIR)/edi_tile.lef $(TILE_DIR)/6_final.gds $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef \
+               $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/edi_tile_$(corner).lib) $(TILE_PINS)
+HANDOFF_TOP = $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef \
+              constraints/edi_top_func.sdc constraints/edi_top_shift.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
+	@mkdir -p $(HANDOFF_DIR)/edi_tile $(HANDOFF_DIR)/edi_top
+	cp $(TILE_DIR)/edi_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/edi_tile_$(corner).lib) $(TILE_PINS) $(HANDOFF_DIR)/edi_tile/
+	cp $(TILE_DIR)/6_final.gds $(HANDOFF_DIR)/edi_tile/edi_tile.gds
+	cp $(TILE_DIR)/6_final.v $(HANDOFF_DIR)/edi_tile/edi_tile.v
+	cp $(TILE_DIR)/6_final.spef $(HANDOFF_DIR)/edi_tile/edi_tile.spef
+	cp $(TOP_DIR)/6_final.def $(HANDOFF_DIR)/edi_top/edi_top.def
+	cp $(TOP_DIR)/6_final.gds $(HANDOFF_DIR)/edi_top/edi_top.gds
+	cp $(TOP_DIR)/6_final.v $(HANDOFF_DIR)/edi_top/edi_top.v
+	cp $(TOP_DIR)/6_final.spef $(HANDOFF_DIR)/edi_top/edi_top.spef
+	cp constraints/edi_top_func.sdc constraints/edi_top_shift.sdc $(HANDOFF_DIR)/edi_top/
+
+# FULL SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command at each level, then
+# the project's own checks. Every part runs, and the target fails if any
+# part failed.
+SIGNOFF_PARTS = signoff-tile check-tile scan-tile reset-xcheck signoff-top check-top scan-top handoff
+
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	for part in $(SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi

@@ -8,9 +8,9 @@ copies of the filter tile (edi_tile) placed as macros under a top level
 (edi_top). The texture L1 abuts its north edge, where the span, texel and
 register ports are, and the result receiver sits at its south edge.
 
-The RTL of both levels exists. Routing and the hand-off views are not built
-yet, so everything below about them is the plan, and the outline is fixed
-from the first synthesis count.
+Both levels are routed. The tile is signed off (run r04), and the block is
+not signed off yet: the run records and the README list what is open. The
+outline was fixed from the first synthesis count.
 
 Clocks
 ------
@@ -181,7 +181,9 @@ Floorplan
 Hand-off views
 --------------
 
-These are planned and not built yet.
+``make handoff`` collects the views into build/handoff. The tile's views are
+built from the routed tile, whose sign-off passed (run r04). The block's
+views come from the routed top.
 
 .. list-table::
    :header-rows: 1
@@ -202,9 +204,13 @@ Scan
 
 The block has 19 scan chains, shifted at 200 MHz with scan_en and scan_mode
 both high. scan_in[7:0] and scan_in[15:8] run through the west and east tile
-columns (tile 0 to tile 7, about 6,000 flops each, estimate), scan_in[17:16]
-are the top's two core_clk chains and scan_in[18] its cfg_clk chain. Every
-scan_in is on the north edge and every scan_out on the south edge. scan_en
-also forces the clock gates on, and scan_mode bypasses the reset
-synchronizers so that the resets come straight from the ports. In the RTL the
-chains are not stitched yet, and scan_out is 0.
+columns, tile 0 to tile 7, and each tile holds 534 or 535 flops of each chain,
+so a column chain has about 4,280 flops. scan_in[17:16] are the top's two
+core_clk chains (3,039 and 3,040 flops) and scan_in[18] its cfg_clk chain
+(211 flops). Every scan_in is on the north edge and every scan_out on the
+south edge. ASAP7's scan flop has only an inverted output, so a chain with an
+odd number of flops inverts. scan_en also forces the clock gates on, and
+scan_mode bypasses the reset synchronizers so that the resets come straight
+from the ports. The chains exist only in the netlists after placement; in
+the RTL scan_out is 0. The lengths come from the placed netlists
+(``make scan-tile scan-top``).

@@ -66,3 +66,84 @@ scheme = "qualified"
 from = ["u_cfg_cdc.snapshot"]
 gated_by = ["u_cfg_cdc.u_request_sync.stage2"]
 reason = "register bank snapshot, held still from the request toggle until the acknowledge returns. The core copy loads behind a clock gate that the synchronized request enables"
+
+# POWER
+# The SoC bump array feeds the block with VDD and VSS bumps 16 um wide, each
+# net's bumps 50 um apart in both directions and the VSS rows half a pitch
+# off the VDD rows. Every bump column lies over an M9 strap of its own net,
+# and each bump feeds that strap at three points across its width.
+[power]
+sources.VDD = [
+    ["M9", 31.000, 19.0], ["M9", 31.000, 25.0], ["M9", 31.000, 31.0], ["M9", 31.000, 69.0],
+    ["M9", 31.000, 75.0], ["M9", 31.000, 81.0], ["M9", 31.000, 119.0], ["M9", 31.000, 125.0],
+    ["M9", 31.000, 131.0], ["M9", 31.000, 169.0], ["M9", 31.000, 175.0], ["M9", 31.000, 181.0],
+    ["M9", 31.000, 219.0], ["M9", 31.000, 225.0], ["M9", 31.000, 231.0], ["M9", 31.000, 269.0],
+    ["M9", 31.000, 275.0], ["M9", 31.000, 281.0], ["M9", 31.000, 319.0], ["M9", 31.000, 325.0],
+    ["M9", 31.000, 331.0], ["M9", 81.000, 19.0], ["M9", 81.000, 25.0], ["M9", 81.000, 31.0],
+    ["M9", 81.000, 69.0], ["M9", 81.000, 75.0], ["M9", 81.000, 81.0], ["M9", 81.000, 119.0],
+    ["M9", 81.000, 125.0], ["M9", 81.000, 131.0], ["M9", 81.000, 169.0], ["M9", 81.000, 175.0],
+    ["M9", 81.000, 181.0], ["M9", 81.000, 219.0], ["M9", 81.000, 225.0], ["M9", 81.000, 231.0],
+    ["M9", 81.000, 269.0], ["M9", 81.000, 275.0], ["M9", 81.000, 281.0], ["M9", 81.000, 319.0],
+    ["M9", 81.000, 325.0], ["M9", 81.000, 331.0], ["M9", 131.000, 19.0], ["M9", 131.000, 25.0],
+    ["M9", 131.000, 31.0], ["M9", 131.000, 69.0], ["M9", 131.000, 75.0], ["M9", 131.000, 81.0],
+    ["M9", 131.000, 119.0], ["M9", 131.000, 125.0], ["M9", 131.000, 131.0], ["M9", 131.000, 169.0],
+    ["M9", 131.000, 175.0], ["M9", 131.000, 181.0], ["M9", 131.000, 219.0], ["M9", 131.000, 225.0],
+    ["M9", 131.000, 231.0], ["M9", 131.000, 269.0], ["M9", 131.000, 275.0], ["M9", 131.000, 281.0],
+    ["M9", 131.000, 319.0], ["M9", 131.000, 325.0], ["M9", 131.000, 331.0], ["M9", 181.000, 19.0],
+    ["M9", 181.000, 25.0], ["M9", 181.000, 31.0], ["M9", 181.000, 69.0], ["M9", 181.000, 75.0],
+    ["M9", 181.000, 81.0], ["M9", 181.000, 119.0], ["M9", 181.000, 125.0], ["M9", 181.000, 131.0],
+    ["M9", 181.000, 169.0], ["M9", 181.000, 175.0], ["M9", 181.000, 181.0], ["M9", 181.000, 219.0],
+    ["M9", 181.000, 225.0], ["M9", 181.000, 231.0], ["M9", 181.000, 269.0], ["M9", 181.000, 275.0],
+    ["M9", 181.000, 281.0], ["M9", 181.000, 319.0], ["M9", 181.000, 325.0], ["M9", 181.000, 331.0],
+    ["M9", 231.000, 19.0], ["M9", 231.000, 25.0], ["M9", 231.000, 31.0], ["M9", 231.000, 69.0],
+    ["M9", 231.000, 75.0], ["M9", 231.000, 81.0], ["M9", 231.000, 119.0], ["M9", 231.000, 125.0],
+    ["M9", 231.000, 131.0], ["M9", 231.000, 169.0], ["M9", 231.000, 175.0], ["M9", 231.000, 181.0],
+    ["M9", 231.000, 219.0], ["M9", 231.000, 225.0], ["M9", 231.000, 231.0], ["M9", 231.000, 269.0],
+    ["M9", 231.000, 275.0], ["M9", 231.000, 281.0], ["M9", 231.000, 319.0], ["M9", 231.000, 325.0],
+    ["M9", 231.000, 331.0], ["M9", 281.000, 19.0], ["M9", 281.000, 25.0], ["M9", 281.000, 31.0],
+    ["M9", 281.000, 69.0], ["M9", 281.000, 75.0], ["M9", 281.000, 81.0], ["M9", 281.000, 119.0],
+    ["M9", 281.000, 125.0], ["M9", 281.000, 131.0], ["M9", 281.000, 169.0], ["M9", 281.000, 175.0],
+    ["M9", 281.000, 181.0], ["M9", 281.000, 219.0], ["M9", 281.000, 225.0], ["M9", 281.000, 231.0],
+    ["M9", 281.000, 269.0], ["M9", 281.000, 275.0], ["M9", 281.000, 281.0], ["M9", 281.000, 319.0],
+    ["M9", 281.000, 325.0], ["M9", 281.000, 331.0],
+]
+sources.VSS = [
+    ["M9", 52.000, 44.0], ["M9", 52.000, 50.0], ["M9", 52.000, 56.0], ["M9", 52.000, 94.0],
+    ["M9", 52.000, 100.0], ["M9", 52.000, 106.0], ["M9", 52.000, 144.0], ["M9", 52.000, 150.0],
+    ["M9", 52.000, 156.0], ["M9", 52.000, 194.0], ["M9", 52.000, 200.0], ["M9", 52.000, 206.0],
+    ["M9", 52.000, 244.0], ["M9", 52.000, 250.0], ["M9", 52.000, 256.0], ["M9", 52.000, 294.0],
+    ["M9", 52.000, 300.0], ["M9", 52.000, 306.0], ["M9", 52.000, 344.0], ["M9", 52.000, 350.0],
+    ["M9", 52.000, 356.0], ["M9", 102.000, 44.0], ["M9", 102.000, 50.0], ["M9", 102.000, 56.0],
+    ["M9", 102.000, 94.0], ["M9", 102.000, 100.0], ["M9", 102.000, 106.0], ["M9", 102.000, 144.0],
+    ["M9", 102.000, 150.0], ["M9", 102.000, 156.0], ["M9", 102.000, 194.0], ["M9", 102.000, 200.0],
+    ["M9", 102.000, 206.0], ["M9", 102.000, 244.0], ["M9", 102.000, 250.0], ["M9", 102.000, 256.0],
+    ["M9", 102.000, 294.0], ["M9", 102.000, 300.0], ["M9", 102.000, 306.0], ["M9", 102.000, 344.0],
+    ["M9", 102.000, 350.0], ["M9", 102.000, 356.0], ["M9", 152.000, 44.0], ["M9", 152.000, 50.0],
+    ["M9", 152.000, 56.0], ["M9", 152.000, 94.0], ["M9", 152.000, 100.0], ["M9", 152.000, 106.0],
+    ["M9", 152.000, 144.0], ["M9", 152.000, 150.0], ["M9", 152.000, 156.0], ["M9", 152.000, 194.0],
+    ["M9", 152.000, 200.0], ["M9", 152.000, 206.0], ["M9", 152.000, 244.0], ["M9", 152.000, 250.0],
+    ["M9", 152.000, 256.0], ["M9", 152.000, 294.0], ["M9", 152.000, 300.0], ["M9", 152.000, 306.0],
+    ["M9", 152.000, 344.0], ["M9", 152.000, 350.0], ["M9", 152.000, 356.0], ["M9", 202.000, 44.0],
+    ["M9", 202.000, 50.0], ["M9", 202.000, 56.0], ["M9", 202.000, 94.0], ["M9", 202.000, 100.0],
+    ["M9", 202.000, 106.0], ["M9", 202.000, 144.0], ["M9", 202.000, 150.0], ["M9", 202.000, 156.0],
+    ["M9", 202.000, 194.0], ["M9", 202.000, 200.0], ["M9", 202.000, 206.0], ["M9", 202.000, 244.0],
+    ["M9", 202.000, 250.0], ["M9", 202.000, 256.0], ["M9", 202.000, 294.0], ["M9", 202.000, 300.0],
+    ["M9", 202.000, 306.0], ["M9", 202.000, 344.0], ["M9", 202.000, 350.0], ["M9", 202.000, 356.0],
+    ["M9", 252.000, 44.0], ["M9", 252.000, 50.0], ["M9", 252.000, 56.0], ["M9", 252.000, 94.0],
+    ["M9", 252.000, 100.0], ["M9", 252.000, 106.0], ["M9", 252.000, 144.0], ["M9", 252.000, 150.0],
+    ["M9", 252.000, 156.0], ["M9", 252.000, 194.0], ["M9", 252.000, 200.0], ["M9", 252.000, 206.0],
+    ["M9", 252.000, 244.0], ["M9", 252.000, 250.0], ["M9", 252.000, 256.0], ["M9", 252.000, 294.0],
+    ["M9", 252.000, 300.0], ["M9", 252.000, 306.0], ["M9", 252.000, 344.0], ["M9", 252.000, 350.0],
+    ["M9", 252.000, 356.0],
+]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[13]", "cfg_rdata[14]", "cfg_rdata[15]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no register has these bits, and the register map says that unlisted bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["span_data[60]", "span_data[61]", "span_data[62]", "span_data[63]"]
+reason = "reserved bits of the span request, which the interface says are ignored"

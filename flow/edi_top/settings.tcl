@@ -64,3 +64,38 @@ set top_scan_chains 19
 set core_chains {16 17}
 set cfg_chain 18
 set sync_first_stage *stage1*
+
+# PORT BUFFERS
+set clock_ports {core_clk cfg_clk}
+set held_inputs {scan_en scan_mode}
+set port_buffer BUFx4_ASAP7_75t_R
+set port_buffer_inset 1.5
+
+# CLOCK TREE
+# The top's registers get a tree of their own, delayed to land among the tile
+# flops. The tiles hang on a trunk of placed buffers down the centre channel,
+# split in halves from the die centre down to one tap between each pair of
+# facing clock pins. The tile's insertion is read from its model.
+set clock_port core_clk
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set register_tree_skew 10
+set trunk_buffer BUFx12_ASAP7_75t_L
+set tap_buffer BUFx8_ASAP7_75t_L
+set trunk_groups {4 2}
+set trunk_feeds 2
+set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer_limit 24
+
+# REPAIR
+# span_data[63:60] are reserved and drive nothing. Once their input delay
+# has a reference pin, the timer lists these ports as open endpoints.
+set reserved_inputs {span_data\[6[0-3]\]}
+set hold_margin 5
+# Hold repair stops at a fifth of the cells by default. The port registers
+# and the scan inputs behind gated branches need more than that after the
+# tree, so the cap is raised.
+set hold_buffer_percent 40
+
+# ROUTING
+set routing_adjustment 0.25
