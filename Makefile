@@ -203,3 +203,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: picture-top-routed
+picture-top-routed: $(TOP_DIR)/6_final.def
+	$(call run_picture,$(TOP_DIR)/6_final.def,$(TILE_DIR)/edi_tile.lef,M5 M6 M7 M8 M9,700,$(TOP_DIR)/edi_top_final.png)

@@ -100,6 +100,16 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,307 (63.3%)
+   * - r05
+     - 11d7b36
+     - edi_top
+     - sign-off (SIGNOFF FAIL: routing, IR drop)
+     - +77.9
+     - 0
+     - +2.5
+     - not recorded
+     - 8,746 router markers
+     - 3,493
 
 Records:
 
@@ -107,5 +117,6 @@ Records:
 - r02_tile_placement.rst: the tile's floorplan and placement
 - r03_top_placement.rst: the top's floorplan and placement
 - r04_tile_route.rst: the tile's clock tree, routing, views and sign-off
+- r05_top_route.rst: the top's clock tree, routing and first whole sign-off
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
