@@ -334,7 +334,9 @@ Registers
 
 Addresses are byte addresses, and every register is 32 bits. An address that
 is not a multiple of 4 is unmapped. Unmapped addresses
-read 0 and ignore writes. Bits not listed read 0.
+read 0 and ignore writes. Bits not listed read 0. EDGE_THRESHOLD and STRETCH_LIMIT keep the
+listed bits of a write and drop the rest (0x2000 writes 0), while the steps
+saturate as the table says.
 
 .. list-table::
    :header-rows: 1

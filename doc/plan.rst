@@ -237,6 +237,11 @@ For each channel (R, G, B, A in that order, one per clock):
     i 48-55: 1165 1155 1145 1135 1125 1116 1106 1097
     i 56-63: 1088 1079 1070 1061 1053 1044 1036 1028
 
+Note that a flat image does not always come back exactly. The six-bit index
+of the reciprocal table leaves up to 0.8% of error in the normalization, so a
+channel above 64 can return up to 2 LSB off its flat value (the model checks
+this bound). Channels of 64 and below always return exactly.
+
 Column bus
 ----------
 
