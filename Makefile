@@ -194,13 +194,14 @@ handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 # Every level from its RTL to GDS, the sign-off command at each level, then
 # the project's own checks. Every part runs, and the target fails if any
 # part failed.
+# The top is built against the routed tile's views with the pins opened.
 SIGNOFF_PARTS = signoff-tile check-tile scan-tile reset-xcheck signoff-top check-top scan-top handoff
 
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	for part in $(SIGNOFF_PARTS); do \
-	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	  $(MAKE) --no-print-directory $$part TILE_VIEWS=$(TOP_TILE_VIEWS) || failed="$$failed $$part"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 

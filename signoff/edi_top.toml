@@ -6,9 +6,11 @@ synth = "build/edi_top/synth/edi_top.v"
 def = "build/edi_top/6_final.def"
 gds = "build/edi_top/6_final.gds"
 
-# The placed tile's views serve the early run: -D tile_views=build/edi_tile/place_views
+# The top is built against the routed tile's views with its pins opened in
+# the LEF's blockage. The early run takes the placed tile's views instead:
+# -D tile_views=build/edi_tile/place_views
 [vars]
-tile_views = "build/edi_tile"
+tile_views = "build/edi_top/tile_views"
 
 [[macro]]
 name = "edi_tile"
@@ -74,38 +76,38 @@ reason = "register bank snapshot, held still from the request toggle until the a
 # and each bump feeds that strap at three points across its width.
 [power]
 sources.VDD = [
-    ["M9", 31.000, 19.0], ["M9", 31.000, 25.0], ["M9", 31.000, 31.0], ["M9", 31.000, 69.0],
-    ["M9", 31.000, 75.0], ["M9", 31.000, 81.0], ["M9", 31.000, 119.0], ["M9", 31.000, 125.0],
-    ["M9", 31.000, 131.0], ["M9", 31.000, 169.0], ["M9", 31.000, 175.0], ["M9", 31.000, 181.0],
-    ["M9", 31.000, 219.0], ["M9", 31.000, 225.0], ["M9", 31.000, 231.0], ["M9", 31.000, 269.0],
-    ["M9", 31.000, 275.0], ["M9", 31.000, 281.0], ["M9", 31.000, 319.0], ["M9", 31.000, 325.0],
-    ["M9", 31.000, 331.0], ["M9", 81.000, 19.0], ["M9", 81.000, 25.0], ["M9", 81.000, 31.0],
-    ["M9", 81.000, 69.0], ["M9", 81.000, 75.0], ["M9", 81.000, 81.0], ["M9", 81.000, 119.0],
-    ["M9", 81.000, 125.0], ["M9", 81.000, 131.0], ["M9", 81.000, 169.0], ["M9", 81.000, 175.0],
-    ["M9", 81.000, 181.0], ["M9", 81.000, 219.0], ["M9", 81.000, 225.0], ["M9", 81.000, 231.0],
-    ["M9", 81.000, 269.0], ["M9", 81.000, 275.0], ["M9", 81.000, 281.0], ["M9", 81.000, 319.0],
-    ["M9", 81.000, 325.0], ["M9", 81.000, 331.0], ["M9", 131.000, 19.0], ["M9", 131.000, 25.0],
-    ["M9", 131.000, 31.0], ["M9", 131.000, 69.0], ["M9", 131.000, 75.0], ["M9", 131.000, 81.0],
-    ["M9", 131.000, 119.0], ["M9", 131.000, 125.0], ["M9", 131.000, 131.0], ["M9", 131.000, 169.0],
-    ["M9", 131.000, 175.0], ["M9", 131.000, 181.0], ["M9", 131.000, 219.0], ["M9", 131.000, 225.0],
-    ["M9", 131.000, 231.0], ["M9", 131.000, 269.0], ["M9", 131.000, 275.0], ["M9", 131.000, 281.0],
-    ["M9", 131.000, 319.0], ["M9", 131.000, 325.0], ["M9", 131.000, 331.0], ["M9", 181.000, 19.0],
-    ["M9", 181.000, 25.0], ["M9", 181.000, 31.0], ["M9", 181.000, 69.0], ["M9", 181.000, 75.0],
-    ["M9", 181.000, 81.0], ["M9", 181.000, 119.0], ["M9", 181.000, 125.0], ["M9", 181.000, 131.0],
-    ["M9", 181.000, 169.0], ["M9", 181.000, 175.0], ["M9", 181.000, 181.0], ["M9", 181.000, 219.0],
-    ["M9", 181.000, 225.0], ["M9", 181.000, 231.0], ["M9", 181.000, 269.0], ["M9", 181.000, 275.0],
-    ["M9", 181.000, 281.0], ["M9", 181.000, 319.0], ["M9", 181.000, 325.0], ["M9", 181.000, 331.0],
-    ["M9", 231.000, 19.0], ["M9", 231.000, 25.0], ["M9", 231.000, 31.0], ["M9", 231.000, 69.0],
-    ["M9", 231.000, 75.0], ["M9", 231.000, 81.0], ["M9", 231.000, 119.0], ["M9", 231.000, 125.0],
-    ["M9", 231.000, 131.0], ["M9", 231.000, 169.0], ["M9", 231.000, 175.0], ["M9", 231.000, 181.0],
-    ["M9", 231.000, 219.0], ["M9", 231.000, 225.0], ["M9", 231.000, 231.0], ["M9", 231.000, 269.0],
-    ["M9", 231.000, 275.0], ["M9", 231.000, 281.0], ["M9", 231.000, 319.0], ["M9", 231.000, 325.0],
-    ["M9", 231.000, 331.0], ["M9", 281.000, 19.0], ["M9", 281.000, 25.0], ["M9", 281.000, 31.0],
-    ["M9", 281.000, 69.0], ["M9", 281.000, 75.0], ["M9", 281.000, 81.0], ["M9", 281.000, 119.0],
-    ["M9", 281.000, 125.0], ["M9", 281.000, 131.0], ["M9", 281.000, 169.0], ["M9", 281.000, 175.0],
-    ["M9", 281.000, 181.0], ["M9", 281.000, 219.0], ["M9", 281.000, 225.0], ["M9", 281.000, 231.0],
-    ["M9", 281.000, 269.0], ["M9", 281.000, 275.0], ["M9", 281.000, 281.0], ["M9", 281.000, 319.0],
-    ["M9", 281.000, 325.0], ["M9", 281.000, 331.0],
+    ["M9", 33.000, 19.0], ["M9", 33.000, 25.0], ["M9", 33.000, 31.0], ["M9", 33.000, 69.0],
+    ["M9", 33.000, 75.0], ["M9", 33.000, 81.0], ["M9", 33.000, 119.0], ["M9", 33.000, 125.0],
+    ["M9", 33.000, 131.0], ["M9", 33.000, 169.0], ["M9", 33.000, 175.0], ["M9", 33.000, 181.0],
+    ["M9", 33.000, 219.0], ["M9", 33.000, 225.0], ["M9", 33.000, 231.0], ["M9", 33.000, 269.0],
+    ["M9", 33.000, 275.0], ["M9", 33.000, 281.0], ["M9", 33.000, 319.0], ["M9", 33.000, 325.0],
+    ["M9", 33.000, 331.0], ["M9", 83.000, 19.0], ["M9", 83.000, 25.0], ["M9", 83.000, 31.0],
+    ["M9", 83.000, 69.0], ["M9", 83.000, 75.0], ["M9", 83.000, 81.0], ["M9", 83.000, 119.0],
+    ["M9", 83.000, 125.0], ["M9", 83.000, 131.0], ["M9", 83.000, 169.0], ["M9", 83.000, 175.0],
+    ["M9", 83.000, 181.0], ["M9", 83.000, 219.0], ["M9", 83.000, 225.0], ["M9", 83.000, 231.0],
+    ["M9", 83.000, 269.0], ["M9", 83.000, 275.0], ["M9", 83.000, 281.0], ["M9", 83.000, 319.0],
+    ["M9", 83.000, 325.0], ["M9", 83.000, 331.0], ["M9", 133.000, 19.0], ["M9", 133.000, 25.0],
+    ["M9", 133.000, 31.0], ["M9", 133.000, 69.0], ["M9", 133.000, 75.0], ["M9", 133.000, 81.0],
+    ["M9", 133.000, 119.0], ["M9", 133.000, 125.0], ["M9", 133.000, 131.0], ["M9", 133.000, 169.0],
+    ["M9", 133.000, 175.0], ["M9", 133.000, 181.0], ["M9", 133.000, 219.0], ["M9", 133.000, 225.0],
+    ["M9", 133.000, 231.0], ["M9", 133.000, 269.0], ["M9", 133.000, 275.0], ["M9", 133.000, 281.0],
+    ["M9", 133.000, 319.0], ["M9", 133.000, 325.0], ["M9", 133.000, 331.0], ["M9", 183.000, 19.0],
+    ["M9", 183.000, 25.0], ["M9", 183.000, 31.0], ["M9", 183.000, 69.0], ["M9", 183.000, 75.0],
+    ["M9", 183.000, 81.0], ["M9", 183.000, 119.0], ["M9", 183.000, 125.0], ["M9", 183.000, 131.0],
+    ["M9", 183.000, 169.0], ["M9", 183.000, 175.0], ["M9", 183.000, 181.0], ["M9", 183.000, 219.0],
+    ["M9", 183.000, 225.0], ["M9", 183.000, 231.0], ["M9", 183.000, 269.0], ["M9", 183.000, 275.0],
+    ["M9", 183.000, 281.0], ["M9", 183.000, 319.0], ["M9", 183.000, 325.0], ["M9", 183.000, 331.0],
+    ["M9", 233.000, 19.0], ["M9", 233.000, 25.0], ["M9", 233.000, 31.0], ["M9", 233.000, 69.0],
+    ["M9", 233.000, 75.0], ["M9", 233.000, 81.0], ["M9", 233.000, 119.0], ["M9", 233.000, 125.0],
+    ["M9", 233.000, 131.0], ["M9", 233.000, 169.0], ["M9", 233.000, 175.0], ["M9", 233.000, 181.0],
+    ["M9", 233.000, 219.0], ["M9", 233.000, 225.0], ["M9", 233.000, 231.0], ["M9", 233.000, 269.0],
+    ["M9", 233.000, 275.0], ["M9", 233.000, 281.0], ["M9", 233.000, 319.0], ["M9", 233.000, 325.0],
+    ["M9", 233.000, 331.0], ["M9", 283.000, 19.0], ["M9", 283.000, 25.0], ["M9", 283.000, 31.0],
+    ["M9", 283.000, 69.0], ["M9", 283.000, 75.0], ["M9", 283.000, 81.0], ["M9", 283.000, 119.0],
+    ["M9", 283.000, 125.0], ["M9", 283.000, 131.0], ["M9", 283.000, 169.0], ["M9", 283.000, 175.0],
+    ["M9", 283.000, 181.0], ["M9", 283.000, 219.0], ["M9", 283.000, 225.0], ["M9", 283.000, 231.0],
+    ["M9", 283.000, 269.0], ["M9", 283.000, 275.0], ["M9", 283.000, 281.0], ["M9", 283.000, 319.0],
+    ["M9", 283.000, 325.0], ["M9", 283.000, 331.0],
 ]
 sources.VSS = [
     ["M9", 52.000, 44.0], ["M9", 52.000, 50.0], ["M9", 52.000, 56.0], ["M9", 52.000, 94.0],

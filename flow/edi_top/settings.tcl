@@ -49,8 +49,8 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.416 spacing 0.416 pitch 10.8 offset 2.0}
-set m8_strap {width 1.0 spacing 1.0 pitch 10.8 offset 2.0}
-set m9_strap {width 2.0 spacing 2.0 pitch 12.5 offset 2.0}
+set m8_strap {width 2.0 spacing 1.0 pitch 10.8 offset 2.0}
+set m9_strap {width 4.0 spacing 2.0 pitch 12.5 offset 2.0}
 set m6_m7_cut_pitch {0.34 0.08}
 
 # PLACEMENT
