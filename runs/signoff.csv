@@ -19,11 +19,11 @@ edi_top,core_area_um2,106563
 edi_top,die_area_um2,106563
 edi_top,excepted_endpoints,702
 edi_top,exceptions,20
-edi_top,hold_slack_ns,0.002483
+edi_top,hold_slack_ns,0.002256
 edi_top,max_delays_ns,3.9259
 edi_top,period_ns,0.9259
-edi_top,power_mw,101.138
-edi_top,setup_slack_ns,0.077919
+edi_top,power_mw,101.142
+edi_top,setup_slack_ns,0.078541
 edi_top,synth_cells,12550
 edi_top,timed_endpoints,34264
 edi_top,wire_length_um,160257
