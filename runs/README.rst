@@ -110,6 +110,26 @@ A dash means that the stage did not produce the figure.
      - not recorded
      - 8,746 router markers
      - 3,493
+   * - r06
+     - 8e42ac0
+     - edi_top
+     - sign-off (failed only on stale open rows)
+     - +78.5
+     - 0
+     - +2.3
+     - 0 after routing
+     - 0
+     - 3,493
+   * - r07
+     - b3e5d37
+     - edi_top
+     - sign-off (SIGNOFF PASS)
+     - +78.5
+     - 0
+     - +2.3
+     - 0 after routing
+     - 0
+     - 3,493
 
 Records:
 
@@ -118,5 +138,7 @@ Records:
 - r03_top_placement.rst: the top's floorplan and placement
 - r04_tile_route.rst: the tile's clock tree, routing, views and sign-off
 - r05_top_route.rst: the top's clock tree, routing and first whole sign-off
+- r06_top_fixes.rst: routing against the opened tile views and wider M8 and
+  M9, and r07, the same layout signed off
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.

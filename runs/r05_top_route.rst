@@ -72,16 +72,16 @@ Sign-off, ``signoff run signoff/edi_top.toml --record`` at commit 11d7b36
     figures: setup_slack_ns=0.077919 hold_slack_ns=0.002483 power_mw=101.14 cell_area_um2=3493.4
     SIGNOFF FAIL edi_top (not signed off): 27 passed; failed: routing, ir
 
-- Routing: the markers sit on the tiles' north and south pin rows, where top
-  wires reach the tile pins on M5 and meet the M5 obstruction that the tile's
-  abstract draws beside its pins. A route of the top before the last rebuild
-  had none of these, so the cause is in how the pins are reached in the last
-  route, not in the tile. Not fixed in this run.
+- Routing: the markers sit on the tiles' north and south pin rows. The
+  tile's abstract LEF blocks M1 to M6 over the whole tile, its own pins
+  included, so every top wire that reaches a tile pin counts as a short. The
+  top had been routed against a copy of the LEF with the blockage opened
+  around each signal pin, but this run judged it against the LEF with the
+  blockage whole. Fixed in r06.
 - IR drop: the feed points are the bumps of the plan (16 um wide, each net's
   bumps 50 um apart, points on the M9 straps under each bump). The drop is
   above the top's 1.5% share on both rails, worst on VSS in the south-east
-  corner. Wider M8 and M9 straps are the next change. The tile's own drop is
-  0.30% (r04), so the block's total is at most 2.2% against 2%.
+  corner. Fixed in r06 with wider M8 and M9 straps.
 
 Two faults found on the way to this run were fixed in the bench and in the
 bus assertions: gate-level simulation starts from random state, which the
@@ -91,7 +91,4 @@ clock edge, which a netlist with buffered clocks took one edge early.
 The setup slack at SS is +77.9 ps and the hold slack +2.5 ps, the smallest
 margin of the run.
 
-The picture is of the routed top after a later rebuild, which differs from
-the signed-off database only in wider M8 and M9 straps.
-
-.. image:: r05_edi_top_final.png
+The layout picture is in r06.
