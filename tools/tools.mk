@@ -54,11 +54,11 @@ $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 libs: $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 
 # SYNTHESIS SETTINGS
-# Weak cells follow the platform's own list. Flops with no scan twin
-# (DFFHQx4, DFFLQx4, DFFASRHQN), latches and negative-edge flops are barred
-# so that registers map to DFFHQN. Scan flops come in after the floorplan,
-# and clock gates only where the RTL places them.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+# Flops with no scan twin (DFFHQx4, DFFLQx4, DFFASRHQN), latches and
+# negative-edge flops are barred so that registers map to DFFHQN. Scan flops
+# come in after the floorplan, and clock gates only where the RTL places
+# them. The hold cells are left to hold repair (tools/README.rst).
+DONT_USE = HB*xp67_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 TILE_RTL ?= $(call design_files,designs/edi_tile.json)
