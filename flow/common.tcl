@@ -12,7 +12,21 @@ foreach lib $::env(FLOW_LIBS) {
 
 # Repairs keep to the cells that synthesis may use, less its ban on scan flops.
 # Flops without a scan twin, latches and clock gates are never added here.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}
+# The kit's hold cells are freed for hold repair alone: taken as port
+# buffers and rebuffers they doubled the slew at the tile's outputs.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_dont_use [concat $hold_cells {DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG*}]
+
+# HOLD REPAIR
+
+proc repair_hold {args} {
+    unset_dont_use $::hold_cells
+    set status [catch {repair_timing -hold {*}$args} message]
+    set_dont_use $::hold_cells
+    if {$status} {
+        error $message
+    }
+}
 
 # CHECKS
 # Every check stops the stage with an error, so that make fails on it.

@@ -156,3 +156,226 @@ proc remove_dead_tie {net} {
     }
     odb::dbNet_destroy $net
 }
+
+# SCAN ORDER BY CLOCK LEAF
+# Once the tree is built, each chain is put in order again so that
+# consecutive flops hang on one leaf where the placement allows, and leaves
+# of one parent follow each other. A shift from one flop to the next has no
+# logic, so the skew between two leaves falls straight on its hold. A chain
+# keeps its flops, its ends and its rule for the last flop; leaves follow
+# the order in which the chain first met them, and so do the flops on a
+# leaf.
+proc clock_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+            return [$driver getInst]
+        }
+    }
+    return NULL
+}
+
+# The flop that the net feeds through its scan input, and the net at that
+# pin. Repairs may have put buffers between them, on this or other loads.
+proc chain_next {net} {
+    set nets [list $net]
+    for {set step 0} {$step < 16} {incr step} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return [list $inst $net]
+                }
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                }
+            }
+        }
+        if {![llength $next]} break
+        set nets $next
+    }
+    return {}
+}
+
+proc order_chain_by_leaf {flops avoid_last} {
+    set leaves {}
+    set index 0
+    foreach flop $flops {
+        set leaf [clock_driver [$flop findITerm CLK]]
+        set parent NULL
+        if {$leaf ne "NULL"} {
+            set input [lindex [lmap iterm [$leaf getITerms] {
+                if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+                set iterm
+            }] 0]
+            if {$input ne ""} {
+                set parent [clock_driver $input]
+            }
+        }
+        if {![dict exists $leaves $parent]} {
+            dict set leaves $parent [list $index {}]
+        }
+        set members [lindex [dict get $leaves $parent] 1]
+        dict lappend members $leaf $flop
+        dict set leaves $parent [list [lindex [dict get $leaves $parent] 0] $members]
+        incr index
+    }
+    set ordered {}
+    foreach parent [dict keys $leaves] {
+        dict for {leaf members} [lindex [dict get $leaves $parent] 1] {
+            lappend ordered {*}$members
+        }
+    }
+    if {$avoid_last ne ""} {
+        for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
+            if {![string match $avoid_last [[lindex $ordered $last] getName]]} break
+        }
+        set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
+    }
+    return $ordered
+}
+
+proc reorder_chains_by_leaf {in_names out_names {avoid_last ""}} {
+    set block [ord::get_db_block]
+    set hops_before 0
+    set hops_after 0
+    foreach in_name $in_names out_name $out_names {
+        set in_net [[$block findBTerm $in_name] getNet]
+        set flops {}
+        set first_net ""
+        set net $in_net
+        while {[llength [set step [chain_next $net]]]} {
+            lassign $step flop feed
+            if {$first_net eq ""} {
+                set first_net $feed
+            }
+            if {$flop in $flops} {
+                error "scan order: $in_name loops at [$flop getName]"
+            }
+            lappend flops $flop
+            set net [[$flop findITerm QN] getNet]
+        }
+        set end_net $net
+        if {[llength $flops] < 2} {
+            error "scan order: $in_name reaches [llength $flops] flops"
+        }
+
+        # The scan output hangs on the old last flop, as a port or through
+        # the buffers ahead of it.
+        set out_term [$block findBTerm $out_name]
+        set out_at_port [expr {[$out_term getNet] eq $end_net}]
+        set out_pin [scan_out_input $out_term]
+        if {!$out_at_port && $out_pin eq "NULL"} {
+            error "scan order: $out_name is not driven by a buffer of its own"
+        }
+
+        set ordered [order_chain_by_leaf $flops $avoid_last]
+        incr hops_before [leaf_changes $flops]
+        incr hops_after [leaf_changes $ordered]
+
+        set old_nets {}
+        foreach flop $flops {
+            set pin [$flop findITerm SI]
+            lappend old_nets [[$pin getNet] getName]
+            $pin disconnect
+        }
+        set net $first_net
+        foreach flop $ordered {
+            [$flop findITerm SI] connect $net
+            set output [$flop findITerm QN]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "[$flop getName]_scan"]
+                $output connect $net
+            }
+        }
+        if {$out_at_port} {
+            $out_term disconnect
+            $out_term connect $net
+        } else {
+            lappend old_nets [[$out_pin getNet] getName]
+            $out_pin disconnect
+            $out_pin connect $net
+        }
+        foreach old [lsort -unique $old_nets] {
+            set old [$block findNet $old]
+            if {$old ne "NULL"} {
+                remove_unloaded_buffers $old
+            }
+        }
+        puts "scan order: $in_name -> $out_name, [llength $ordered] flops"
+    }
+
+    # Nets made for a chain that now ends elsewhere drive nothing.
+    foreach net [$block getNets] {
+        if {![string match *_scan [$net getName]] || [llength [$net getBTerms]]} continue
+        set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        if {[llength $loads]} continue
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+        }
+        odb::dbNet_destroy $net
+    }
+    puts "scan order: $hops_before leaf changes along the chains before, $hops_after after"
+}
+
+# The input of the buffer that drives the scan output port alone, or NULL
+# when the port hangs on a net of its own. Buffers between it and the
+# chain's end may carry other loads too, so they stay where they are.
+proc scan_out_input {out_term} {
+    set net [$out_term getNet]
+    if {[llength [$net getITerms]] != 1} {
+        return NULL
+    }
+    set driver [lindex [$net getITerms] 0]
+    set buffer [$driver getInst]
+    if {![$driver isOutputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+        return NULL
+    }
+    return [$buffer findITerm A]
+}
+
+# Buffers that a new chain order left without loads are removed, back to
+# the first cell that still drives something else.
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        if {[llength $loads]} {
+            return
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc leaf_changes {flops} {
+    set changes 0
+    set last ""
+    foreach flop $flops {
+        set leaf [clock_driver [$flop findITerm CLK]]
+        if {$last ne "" && $leaf ne $last} {
+            incr changes
+        }
+        set last $leaf
+    }
+    return $changes
+}

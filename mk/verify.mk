@@ -1,5 +1,5 @@
 # SCAN SHIFT
-# Each chain is followed through the placed netlist, which gives its length and
+# Each chain is followed through the routed netlist, which gives its length and
 # inversion, and then shifted in simulation on the kit's cell models. The kit
 # has behavioural models for RVT only, so the other Vt flavours get copies with
 # the cell names changed.
@@ -7,8 +7,8 @@ VERIFY_DIR = build/verify
 CELL_MODEL_DIR = $(VERIFY_DIR)/cells
 KIT_MODEL_DIR = $(PLATFORM_DIR)/verilog/stdcell
 KIT_MODELS = $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
-SCAN_TILE_NETLIST ?= $(TILE_DIR)/2_place.v
-SCAN_TOP_NETLIST ?= $(TOP_DIR)/2_place.v
+SCAN_TILE_NETLIST ?= $(TILE_DIR)/6_final.v
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
 
 $(CELL_MODEL_DIR)/models.done: $(KIT_MODELS)
 	@test -n "$(KIT_MODELS)" || { echo "no cell models in $(KIT_MODEL_DIR)"; exit 1; }
@@ -40,10 +40,10 @@ endef
 # The top's chains 0 to 15 run through the tiles, whose own chains scan-tile
 # shifts, so only their continuity through the tile pins is traced here.
 .PHONY: scan-tile scan-top
-scan-tile: $(TILE_DIR)/2_place.odb $(CELL_MODEL_DIR)/models.done
+scan-tile: $(TILE_DIR)/6_final.v $(CELL_MODEL_DIR)/models.done
 	$(call run_scan,edi_tile,$(SCAN_TILE_NETLIST),0-7,edi_tile_scan_tb)
 
-scan-top: $(TOP_DIR)/2_place.odb $(CELL_MODEL_DIR)/models.done
+scan-top: $(TOP_DIR)/6_final.v $(CELL_MODEL_DIR)/models.done
 	$(call run_scan,edi_top,$(SCAN_TOP_NETLIST),0-18,edi_top_scan_tb)
 
 # FOUR-STATE RESET

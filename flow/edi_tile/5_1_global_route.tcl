@@ -12,13 +12,17 @@ global_route -verbose -congestion_report_file $results/congestion.rpt
 
 # REPAIR
 # The repairs move and add cells, so their nets are routed again at the end.
+# The hook mends hold only where it misses the margin, since the repair after
+# the tree has padded the rest already.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 8
+if {![run_hook hold_repair]} {
+    repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 detailed_placement
 check_placement -verbose
 check_supplies

@@ -52,3 +52,16 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_band_rows 4
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_leaf_buffer BUFx4_ASAP7_75t_L
+set clock_leaf_sinks 16
+set clock_tree_skew 30
+
+# REPAIR
+# Hold is repaired to 8 ps because flat timing at the top reads hold inside
+# a block 4 to 6 ps worse than the block alone.
+set hold_margin 8
+set hold_buffer_percent 20

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scan.tcl
 source flow/edi_tile/settings.tcl
 source flow/edi_top/settings.tcl
 
@@ -95,8 +96,9 @@ foreach iterm $tile_pins {
 # M4 to M7 (M5 has 19), so the estimate takes M5. The skew limit goes to the
 # layout tool's own tree builder through its hook.
 set_wire_rc -clock -layer M5
+set clock_tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers]
 if {![run_hook clock_tree]} {
-    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+    clock_tree_synthesis {*}$clock_tree_options
 }
 report_cts
 
@@ -228,6 +230,12 @@ foreach name $trunk_cells {
     set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
 }
 
+# SCAN ORDER
+# The top's own chains follow the leaves of its trees. The tile chains pass
+# through the tiles as the RTL connects them.
+set chain_ports [lmap k [concat $core_chains $cfg_chain] { list "$scan_in_port\[$k\]" "$scan_out_port\[$k\]" }]
+reorder_chains_by_leaf [lmap pair $chain_ports { lindex $pair 0 }] [lmap pair $chain_ports { lindex $pair 1 }] $sync_first_stage
+
 # POST-TREE CONSTRAINTS
 # Port delays count from the mean arrival at the port registers once the
 # tree is built, so the SDC is read again.
@@ -237,7 +245,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 check_supplies

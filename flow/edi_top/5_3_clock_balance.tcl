@@ -22,7 +22,7 @@ extract_routed 5_3_before
 
 # TILE FLOP WINDOW
 # The earliest and latest tile flop of each corner, from flat timing of the
-# routed top before this stage. The tiles' trunk is not touched here.
+# routed top before this stage. The tiles' trunk is not resized here.
 set windows {}
 foreach {scene file} $::env(FLOW_CLOCK_WINDOWS) {
     set handle [open $file]
@@ -46,6 +46,24 @@ proc arrival {pin scene} {
         error "clock balance: no rising clock arrival at $pin in scene $scene"
     }
     return $late
+}
+
+# The tile clock pins share the port net with the first delay buffer, so a
+# change to the delay buffers moves them, and the window with them. The
+# window follows the mean arrival at the tile clock pins.
+set tile_clock_pins [lmap tile [get_cells -filter "ref_name == edi_tile" *] { string cat [get_full_name $tile] /$clock_port }]
+proc tile_pin_mean {scene} {
+    set times [lmap pin $::tile_clock_pins { arrival $pin $scene }]
+    expr {[tcl::mathop::+ {*}$times] / double([llength $times])}
+}
+set tile_pin_start {}
+foreach scene $scenes {
+    dict set tile_pin_start $scene [tile_pin_mean $scene]
+}
+proc window_of {scene} {
+    lassign [dict get $::windows $scene] start_low start_high
+    set shift [expr {[tile_pin_mean $scene] - [dict get $::tile_pin_start $scene]}]
+    list [expr {$start_low + $shift}] [expr {$start_high + $shift}]
 }
 
 # LEAVES
@@ -82,7 +100,7 @@ proc leaf_cost {driver} {
     foreach scene $::scenes {
         set start [arrival $driver $scene]
         lassign [dict get $::offsets $driver $scene] first last
-        lassign [dict get $::windows $scene] low high
+        lassign [window_of $scene] low high
         set outside [expr {max($outside, $low - ($start + $first), ($start + $last) - $high)}]
         set distance [expr {$distance + abs($start + ($first + $last) / 2.0 - ($low + $high) / 2.0)}]
     }
@@ -99,7 +117,7 @@ proc report_window {title} {
             set first [expr {min($first, $start + $early)}]
             set last [expr {max($last, $start + $late)}]
         }
-        lassign [dict get $::windows $scene] low high
+        lassign [window_of $scene] low high
         puts [format "clock balance %s %s: top registers %.1f to %.1f ps, window %.1f to %.1f ps with the margin" \
             $title $scene $first $last $low $high]
     }
@@ -125,7 +143,7 @@ proc window_excess {} {
     set late -1e9
     set outside -1e9
     foreach scene $::scenes {
-        lassign [dict get $::windows $scene] low high
+        lassign [window_of $scene] low high
         dict for {driver pins} $::leaves {
             set start [arrival $driver $scene]
             lassign [dict get $::offsets $driver $scene] early last
@@ -141,6 +159,7 @@ foreach name $chain {
 }
 
 # Dropping a buffer removes its own delay.
+set dropped 0
 while {[llength $chain] > 0 && [lindex [window_excess] 0] > 0} {
     set first [lindex $chain end]
     set own [tcl::mathfunc::min {*}[lmap scene $scenes {
@@ -149,6 +168,7 @@ while {[llength $chain] > 0 && [lindex [window_excess] 0] > 0} {
     if {[lindex [window_excess] 0] < $own / 2.0} break
     remove_buffers [get_cells $first]
     set chain [lrange $chain 0 end-1]
+    incr dropped
     puts "clock balance: delay buffer $first dropped"
 }
 
@@ -364,7 +384,13 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
         report_window "round $round"
         report_worst_leaves
     }
-    if {[lindex [window_excess] 1] <= 0.0} break
+    if {[lindex [window_excess] 1] <= 0.0} {
+        # A dropped buffer leaves the clock net open until it is routed.
+        if {$round == 1 && $dropped} {
+            route_changes $chain $round
+        }
+        break
+    }
     set touched {}
     if {$round == 1} {
         size_chain 0
