@@ -23,11 +23,23 @@ set_load 4 [all_outputs]
 # and a hop between tiles is one abutting pin row. The hop's flops share one
 # period less 28 ps of uncertainty and 62 ps of skew (25 ps between tile clock
 # pins, 37 ps between port registers), so each side keeps 418 ps inside and
-# sees 480 ps outside. Hold across the hop is judged at the top.
+# sees 480 ps outside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set hop_budget 480
 set_input_delay {*}$outside -max $hop_budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $hop_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Every input but scan_in is driven by a register, of the tile to the north
+# or of the top, whose clock-to-output at FF less the clock spread across a
+# hop leaves at least 10 ps. The first tile's scan_in comes straight from a
+# port.
+set hop_min_input 10
+set port_driven {scan_in*}
+set register_driven [lmap port [all_inputs -no_clocks] {
+    if {[string match $port_driven [get_full_name $port]]} continue
+    set port
+}]
+set_input_delay {*}$outside -min $hop_min_input $register_driven
+set_input_delay {*}$outside -min 0 [get_ports $port_driven]

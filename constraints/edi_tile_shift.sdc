@@ -24,6 +24,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set shift_budget [expr {0.4 * $shift_period}]
 set_input_delay {*}$outside -max $shift_budget [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+
+# Inputs driven by a register keep the functional mode's 10 ps minimum. The
+# first tile's scan_in and, in scan mode, its rst_in_n come from ports.
+set hop_min_input 10
+set port_driven {scan_in* rst_in_n}
+set register_driven [lmap port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {[lsearch -glob $port_driven $name] >= 0} continue
+    set port
+}]
+set_input_delay {*}$outside -min $hop_min_input $register_driven
+set_input_delay {*}$outside -min 0 [get_ports $port_driven]
 set_output_delay {*}$outside -max $shift_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

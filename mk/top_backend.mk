@@ -118,7 +118,7 @@ flat_env = CHECK_TILE_NETLIST=$(TILE_DIR)/6_final.v CHECK_TILE_SPEF=$(TILE_DIR)/
 
 TOP_FLAT_CORNERS = ss ff
 TOP_CHECKS = $(foreach corner,$(TOP_CORNERS),clock_$(corner)) $(foreach corner,$(TOP_FLAT_CORNERS),flat_$(corner)) slvt_share \
-             tile_abstract $(foreach corner,$(TOP_FLAT_CORNERS),boundary_$(corner))
+             tile_abstract $(foreach corner,$(TOP_FLAT_CORNERS),boundary_$(corner)) hops_ff hold_buffers
 
 # top_check name, command: the command's PASS and FAIL lines go to the
 # screen, and its exit status to NAME.status for the summary.
@@ -143,6 +143,15 @@ top-check-flat_%: $(TOP_FINAL) $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef | 
 top-check-boundary_%: $(TOP_FINAL) $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef | $(SS_LIBS) $(FF_LIBS)
 	$(call top_check,boundary_$*,$(top_check_env) $(flat_env) CHECK_CORNER=$* CHECK_LIBS='$(top_libs_$*)' CHECK_COUNT=20 \
 	  $(PNR) scripts/boundary_paths.tcl)
+
+# Every data input of every tile, flat at FF: its hold, and the delay that
+# it sees outside against the tile SDC's 10 ps minimum. The unread inputs
+# are those that the tile's sign-off allows.
+TILE_MIN_INPUT_PS = 10
+TILE_UNREAD_INPUTS = $(foreach bit,56 57 58 59 60 61 62 63,res_in_data[$(bit)])
+top-check-hops_ff: $(TOP_FINAL) $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef | $(FF_LIBS)
+	$(call top_check,hops_ff,$(top_check_env) $(flat_env) CHECK_CORNER=ff CHECK_LIBS='$(top_libs_ff)' \
+	  CHECK_MIN_INPUT=$(TILE_MIN_INPUT_PS) CHECK_UNREAD='$(TILE_UNREAD_INPUTS)' $(PNR) scripts/tile_hops.tcl)
 
 # The tile's abstract with opened pins, which the top is routed against,
 # still covers all of the tile's metal but the pins.

@@ -16,17 +16,30 @@ sdc = ["constraints/edi_tile_shift.sdc"]
 
 # PORT BUDGETS
 # A hop between tiles leaves each side 418 ps inside, so 480 ps outside.
+# Inputs driven by a register see at least 10 ps outside at FF in both
+# modes. The first tile's scan_in, and in scan mode its rst_in_n, come from
+# ports.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.0, 0.480]
+input_ns = [0.010, 0.480]
 output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_pct = [0.0, 40.0]
+input_ns = [0.010, 2.0]
 output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_in*", "rst_in_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["*"]
@@ -43,3 +56,13 @@ reason = "scan flops are swapped in and stitched after the floorplan, and the RT
 what = "unread_input"
 names = ["res_in_data[56]", "res_in_data[57]", "res_in_data[58]", "res_in_data[59]", "res_in_data[60]", "res_in_data[61]", "res_in_data[62]", "res_in_data[63]"]
 reason = "the oldest byte leaves the chain"
+
+# RELEASE 1.1 GOALS
+# About 5% below release 1.0's 5.98 mW, and its 3,286.9 um2 of cells.
+[[goal]]
+figure = "power_mw"
+max = 5.70
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3260
