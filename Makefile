@@ -167,6 +167,7 @@ picture-tile-routed: $(TILE_DIR)/6_final.def
 
 include mk/top_backend.mk
 include mk/verify.mk
+include mk/reports.mk
 
 # HAND-OFF VIEWS
 # The tile macro (LEF with opened pins, GDS, netlist, SPEF, Liberty by corner

@@ -80,7 +80,7 @@ TILE_CHECK_DIR = $(TILE_DIR)/checks
 tile_check_env = CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS)' CHECK_DEF=$(TILE_DIR)/6_final.def \
                  CHECK_SPEF=$(TILE_DIR)/6_final.spef CHECK_SDC=$(TILE_FUNC_SDC) CHECK_DIR=$(TILE_CHECK_DIR)
 
-TILE_CHECKS = $(foreach corner,$(TILE_CORNERS),clock_$(corner) model_$(corner)) slvt_share partner_pins abstract
+TILE_CHECKS = $(foreach corner,$(TILE_CORNERS),clock_$(corner) model_$(corner)) slvt_share partner_pins abstract hold_buffers
 
 # tile_check name, command: the command's PASS and FAIL lines go to the
 # screen, and its exit status to NAME.status for the summary.

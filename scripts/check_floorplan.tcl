@@ -124,21 +124,42 @@ foreach bterm [signal_bterms] {
         }
     }
 }
+
+# The highest routing level that a net's wire reaches, segments and vias
+# alike, or 0 for a net with no wire.
+proc wire_top_level {wire} {
+    set top 0
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer NULL
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set layer [$decoder getLayer]
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        }
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} {
+            set top [$layer getRoutingLevel]
+        }
+    }
+    return $top
+}
+
 set high_wires {}
+set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [odb::getWireShapes $wire] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > [layer_number $plan_top]} {
-            lappend high_wires [$net getName]
-            break
-        }
+    incr routed
+    if {[wire_top_level $wire] > [layer_number $plan_top]} {
+        lappend high_wires [$net getName]
     }
 }
 result signal_top_layer [expr {![llength $high_pins] && ![llength $high_wires]}] \
-    "[llength $high_pins] pins and [llength $high_wires] nets above $plan_top"
+    "[llength $high_pins] pins and [llength $high_wires] of $routed routed nets above $plan_top"
 
 set supply_layers {}
 foreach net [$block getNets] {
