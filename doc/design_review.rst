@@ -6,8 +6,9 @@ concrete cases through it, and later checked again the same way. Each row is
 a fault that such a case showed, with its severity, the fix that the plan and
 the interface notes now carry (or the reason for none), and the test or run
 that covers it. Rows 1 to 14 come from the first review and rows 15 to 19
-from the second, and rows 20 to 23 from the review of the first full
-sign-off.
+from the second, rows 20 to 23 from the review of the first full sign-off,
+and rows 24 to 28 from the review of the power and area recovery after
+release 1.0.
 
 Tile bench runs are named by their case and row (for example case=workload
 row=0), and top bench runs by their test and case (for example test=workload
@@ -280,3 +281,57 @@ reference model.
        26 clocks and their cause beside it.
      - tile bench latency assertion on every sample, and its printed figure
        from the beat alone (case=workload row=0)
+   * - 24
+     - Both trees were built from the stock buffer list, so the tile's leaves
+       were mostly BUFx8 and BUFx12 at 1.3 to 2.1 uW each, and clock buffers
+       drew 0.93 of the tile's 5.98 mW (run r11).
+     - minor
+     - The tile's leaves are BUFx4 with at most 16 sinks and the levels above
+       BUFx8 and BUFx12. The top keeps the builder's sizes, because its
+       registers must land inside the tile flop window.
+     - clock power, insertion and skew at SS, TT and FF before and after
+       (check-tile, check-top, power_groups), run r14
+   * - 25
+     - The stock don't-use list bars every fractional-drive cell and with
+       them the kit's hold cells, so hold was repaired with BUFx2 and BUFx4:
+       1,437 hold buffers in the tile and 2,101 in the top's own cells.
+     - minor
+     - The hold cells are freed for hold repair alone. A tile trial showed no
+       fault from the other fractional-drive cells, and that taken as port
+       buffers the hold cells doubled the output slew, so all others are
+       freed in synthesis and repair.
+     - hold_buffers in check-tile and check-top (at most 600 and 1,000), the
+       trial in the tool notes, run r14
+   * - 26
+     - Every tile input had a minimum outside delay of 0 ps in both modes,
+       although all but scan_in are driven by registers, so 286 hold buffers
+       padded data inputs that no driver can reach that fast.
+     - minor
+     - A minimum of 10 ps, derived from the clock-to-output of the driving
+       register less the clock spreads and OCV, in the SDC and port budgets
+       of both modes. scan_in keeps 0, and rst_in_n keeps 0 in shift mode,
+       where it comes from a port.
+     - sign-off slack in shift mode at FF, and the flat hop check of every
+       tile input at FF (hops_ff in check-top), run r14
+   * - 27
+     - The chains were stitched by location before the clock tree, so
+       consecutive flops hung on different leaves 2,863 times in the tile,
+       and the leaf-to-leaf skew on those shifts took 924 scan-input hold
+       buffers.
+     - minor
+     - Each chain is put in order again after the tree, leaf by leaf, with
+       its flops and ends kept.
+     - scan-tile and scan-top on the routed netlists, hold buffers by cause
+       (hold_buffers), run r14
+   * - 28
+     - Gating the chain's pass-through registers by their valids would hold
+       col_out and res_out while their inputs change, which the interface
+       notes and the tile bench forbid.
+     - serious
+     - The chain's fields stay ungated. No other group was gated either: the
+       filter's ungated channel stages work on about 96% of the workload's
+       clocks (a sample stands at each stage on 23.9% of clocks and takes
+       four channel clocks), and the groups that hold most clocks are already
+       behind clock gates.
+     - tile bench (every field checked on every clock), power_groups in
+       run r14

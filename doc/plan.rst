@@ -651,9 +651,33 @@ pin and one flop in the lower tile, so both tiles share one period:
   tile's mean port-register arrival, so 62 ps,
 - that leaves 836 ps, split equally: 418 ps inside each tile, so an outside
   delay of 480 ps on every north and south data pin,
-- for hold, the tile's ports take no credit from outside (a minimum of 0 in
-  both directions), and hold across the hop is judged at the top, where the
-  tiles are timed by their Liberty models and again flat.
+- for hold, every tile input except scan_in is driven by a register, of the
+  tile to the north or of the top, so it takes a minimum outside delay of
+  10 ps (below), and the outputs take none. Hold across the hop is judged
+  again at the top, where the tiles are timed by their Liberty models and
+  flat.
+
+The 10 ps minimum comes from the driving register:
+
+- the shortest clock-to-output of a tile at FF is 59.9 ps, from a port
+  register's clock pin through SDFHx1, the inverter behind its QN and the
+  output buffer to res_out_data[59], with the 5% early derate (release 1.0
+  routed tile, run r11),
+- the driving register may stand 25 ps early on the tile clock pins and
+  18 ps early in its tile's port-register window, against the receiving
+  tile's mean,
+- 5% OCV on the driving tile's own clock path (128.7 ps at FF) takes 6.4 ps
+  more,
+- that leaves 10.5 ps, taken as 10 ps. The 8 ps hold uncertainty stays in
+  the SDC on top of it.
+
+The first tile of each column is driven by the top's bus, chain and reset
+registers, whose delay to the tile pins is not covered by this sum. Our flat
+hop check times every data input of every tile at FF and fails if any sees
+less than 10 ps outside (43.4 ps at the least in run r14). scan_in of the
+first tiles comes straight from the scan_in ports and keeps a minimum of 0.
+In shift mode the same 10 ps holds, except for scan_in and rst_in_n, which
+scan mode takes from ports.
 
 The 18 ps window of the port registers is a budget of the tile's clock tree
 and is checked by our skew script on the routed tile.
@@ -696,6 +720,41 @@ Every tile has the same internal spread, so the block's skew is the tile's
 rather than its own limit of 80. The top's registers are balanced to arrive
 inside the window of the tile flops, so they add nothing to the 95 ps.
 
+The tile's tree is built for power as well as skew. It has 4,277 sinks, of
+which about four fifths sit behind the 26 clock gates of the RTL. Each
+gated net gets a tree of its own under its gate, balanced against the free
+branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree level
+     - tile
+     - top registers
+   * - leaves
+     - BUFx4, at most 16 sinks
+     - sized by the builder from BUFx4, BUFx8 and BUFx12
+   * - levels above the leaves and root
+     - BUFx8 and BUFx12, root BUFx12
+     - BUFx8 and BUFx12, root BUFx12, behind the port delay buffers
+   * - skew aim of the builder
+     - 30 ps
+     - 10 ps
+   * - layers
+     - M4 to M6, estimated on M5
+     - M4 to M7, estimated on M5
+
+A BUFx4 leaf draws about 0.55 uW on the tile workload, an x8 or x12 leaf
+1.3 to 2.1 uW. The skew between leaves is kept near release 1.0's, because
+every shift from one flop to the next across two leaves pays it in hold. The
+top keeps the builder's sizes: with BUFx4 leaves its registers spread over
+14 ps at SS, wider than the tile flop window less its margins, and missed
+that window at FF by 1.6 ps in run r14's first build.
+
+Hold is repaired with the kit's hold cells HB1xp67 to HB4xp67, which are
+freed only for the hold repair itself, because taken as port buffers they
+doubled the slew at the tile's outputs.
+
 Power grid
 ~~~~~~~~~~
 
@@ -716,12 +775,16 @@ Scan
 - Flops are mapped to DFFHQN cells (DFFHQx4 has no scan twin) and swapped to
   SDFH cells after the floorplan.
 - Each tile has eight chains, stitched by location from scan_in on the north
-  edge to scan_out on the south edge. scan_out of tile k feeds scan_in of
+  edge to scan_out on the south edge. Once the clock tree is built, each
+  chain is put in order again so that consecutive flops hang on one leaf,
+  and leaves of one parent follow each other, where the placement allows.
+  A shift between two flops has no logic, so skew between their leaves
+  falls straight on its hold. The chains keep their flops and their ends. scan_out of tile k feeds scan_in of
   tile k + 1, so a tile column forms eight chains of about 6,000 flops
   (estimate).
 - The top adds two core_clk chains and one cfg_clk chain, 19 chains in all:
   scan_in[7:0] to the west column, [15:8] to the east column, [17:16] the
-  top's core_clk chains and [18] its cfg_clk chain.
+  top's core_clk chains and [18] its cfg_clk chain. The top's own chains are put in order by leaf in the same way.
 - The clock gates are ICG cells whose test enable is driven by scan_en.
 - scan_mode bypasses every reset synchronizer, and in a tile it takes the
   reset from rst_in_n.

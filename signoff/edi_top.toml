@@ -149,3 +149,9 @@ reason = "no register has these bits, and the register map says that unlisted bi
 what = "unread_input"
 names = ["span_data[60]", "span_data[61]", "span_data[62]", "span_data[63]"]
 reason = "reserved bits of the span request, which the interface says are ignored"
+
+# RELEASE 1.1 GOALS
+# About 5% below release 1.0's 100.7 mW.
+[[goal]]
+figure = "power_mw"
+max = 96.0
