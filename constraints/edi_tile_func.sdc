@@ -34,11 +34,12 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # Every input but scan_in is driven by a register, of the tile to the north
 # or of the top, whose clock-to-output at FF less the clock spread across a
 # hop leaves at least 10 ps. The first tile's scan_in comes straight from a
-# port.
+# port. rst_in_n does so in scan mode, and hold repair reads this SDC alone,
+# so it keeps 0 here too.
 set hop_min_input 10
-set port_driven {scan_in*}
+set port_driven {scan_in* rst_in_n}
 set register_driven [lmap port [all_inputs -no_clocks] {
-    if {[string match $port_driven [get_full_name $port]]} continue
+    if {[lsearch -glob $port_driven [get_full_name $port]] >= 0} continue
     set port
 }]
 set_input_delay {*}$outside -min $hop_min_input $register_driven

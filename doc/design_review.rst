@@ -309,8 +309,10 @@ reference model.
      - minor
      - A minimum of 10 ps, derived from the clock-to-output of the driving
        register less the clock spreads and OCV, in the SDC and port budgets
-       of both modes. scan_in keeps 0, and rst_in_n keeps 0 in shift mode,
-       where it comes from a port.
+       of both modes. scan_in keeps 0, and so does rst_in_n, which comes
+       from a port in scan mode while hold repair reads the functional SDC
+       alone (a 10 ps functional minimum left shift hold at FF 3.0 ps short,
+       run r14).
      - sign-off slack in shift mode at FF, and the flat hop check of every
        tile input at FF (hops_ff in check-top), run r14
    * - 27

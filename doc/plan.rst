@@ -653,7 +653,7 @@ pin and one flop in the lower tile, so both tiles share one period:
   delay of 480 ps on every north and south data pin,
 - for hold, every tile input except scan_in is driven by a register, of the
   tile to the north or of the top, so it takes a minimum outside delay of
-  10 ps (below), and the outputs take none. Hold across the hop is judged
+  10 ps (below), except scan_in and rst_in_n, and the outputs take none. Hold across the hop is judged
   again at the top, where the tiles are timed by their Liberty models and
   flat.
 
@@ -676,8 +676,10 @@ registers, whose delay to the tile pins is not covered by this sum. Our flat
 hop check times every data input of every tile at FF and fails if any sees
 less than 10 ps outside (43.4 ps at the least in run r14). scan_in of the
 first tiles comes straight from the scan_in ports and keeps a minimum of 0.
-In shift mode the same 10 ps holds, except for scan_in and rst_in_n, which
-scan mode takes from ports.
+So does rst_in_n: scan mode takes the first tiles' reset from the core_rst_n
+port, and hold repair reads the functional SDC alone, so a functional
+minimum of 10 ps left the shift-mode hold at FF 3.0 ps short in run r14. The
+same minimums hold in shift mode.
 
 The 18 ps window of the port registers is a budget of the tile's clock tree
 and is checked by our skew script on the routed tile.

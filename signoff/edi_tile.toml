@@ -18,7 +18,7 @@ sdc = ["constraints/edi_tile_shift.sdc"]
 # A hop between tiles leaves each side 418 ps inside, so 480 ps outside.
 # Inputs driven by a register see at least 10 ps outside at FF in both
 # modes. The first tile's scan_in, and in scan mode its rst_in_n, come from
-# ports.
+# ports, and hold repair reads the functional SDC alone, so both keep 0.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -26,7 +26,7 @@ input_ns = [0.010, 0.480]
 output_ns = [0.0, 0.480]
 
 [[timing.port]]
-name = ["scan_in*"]
+name = ["scan_in*", "rst_in_n"]
 modes = ["func"]
 input_ns = [0.0, 0.480]
 
