@@ -210,6 +210,26 @@ A dash means that the stage did not produce the figure.
      - -
      - 0
      - -
+   * - r14
+     - 87667e0
+     - edi_tile
+     - sign-off (working build)
+     - +39.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 2,986
+   * - r14
+     - 87667e0
+     - edi_top
+     - routed, own checks (working build)
+     - +97.7 (flow)
+     - 0
+     - +7.9 (flow)
+     - 0
+     - -
+     - -
 
 Records:
 
@@ -230,5 +250,7 @@ Records:
   levels signed off, with the figures against r04 and r07
 - r12_release.rst: the release runs of 1.0
 - r13_drc_seeds.rst: DRC on further draws of windows at both levels
+- r14_power_recovery.rst: hold cells, fractional-drive cells, scan order by
+  leaf and the tile input minimum, against release 1.0
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.

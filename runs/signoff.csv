@@ -1,18 +1,18 @@
 name,figure,value
 edi_tile,bench_tile_latency_clocks,22
 edi_tile,bench_tile_latency_from_beat_clocks,26
-edi_tile,cell_area_um2,3286.92
+edi_tile,cell_area_um2,2986.35
 edi_tile,core_area_um2,5173.45
 edi_tile,die_area_um2,5266.53
 edi_tile,excepted_endpoints,0
 edi_tile,exceptions,4
-edi_tile,hold_slack_ns,0.003618
+edi_tile,hold_slack_ns,0.001524
 edi_tile,period_ns,0.9259
-edi_tile,power_mw,5.98203
-edi_tile,setup_slack_ns,0.030482
-edi_tile,synth_cells,18465
+edi_tile,power_mw,5.35525
+edi_tile,setup_slack_ns,0.039264
+edi_tile,synth_cells,18738
 edi_tile,timed_endpoints,17732
-edi_tile,wire_length_um,94021.2
+edi_tile,wire_length_um,99074.1
 edi_top,bench_samples_per_kcycle,4000
 edi_top,cell_area_um2,3457.01
 edi_top,core_area_um2,106401
