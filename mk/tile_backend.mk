@@ -80,7 +80,8 @@ TILE_CHECK_DIR = $(TILE_DIR)/checks
 tile_check_env = CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS)' CHECK_DEF=$(TILE_DIR)/6_final.def \
                  CHECK_SPEF=$(TILE_DIR)/6_final.spef CHECK_SDC=$(TILE_FUNC_SDC) CHECK_DIR=$(TILE_CHECK_DIR)
 
-TILE_CHECKS = $(foreach corner,$(TILE_CORNERS),clock_$(corner) model_$(corner)) slvt_share partner_pins abstract hold_buffers
+TILE_CHECKS = $(foreach corner,$(TILE_CORNERS),clock_$(corner) model_$(corner)) slvt_share partner_pins abstract hold_buffers \
+              layers
 
 # tile_check name, command: the command's PASS and FAIL lines go to the
 # screen, and its exit status to NAME.status for the summary.
@@ -108,6 +109,10 @@ LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
 tile-check-abstract: $(TILE_DIR)/6_final.gds $(TILE_DIR)/edi_tile.lef
 	$(call tile_check,abstract,$(GDS_PYTHON) scripts/check_abstract.py --gds $(TILE_DIR)/6_final.gds \
 	  --lef $(TILE_DIR)/edi_tile.lef --tech $(LAYER_MAP) --cell edi_tile)
+
+# The routed wires and the supply grid against the layer plan.
+tile-check-layers: $(TILE_DIR)/6_final.def
+	$(call tile_check,layers,$(tile_check_env) CHECK_LEVEL=edi_tile CHECK_SCOPE=routed $(CHECK))
 
 tile-check-partner_pins: $(TILE_DIR)/6_final.def
 	$(call tile_check,partner_pins,python3 scripts/pin_order.py --partners $< $(TILE_PINS))

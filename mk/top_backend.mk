@@ -118,7 +118,7 @@ flat_env = CHECK_TILE_NETLIST=$(TILE_DIR)/6_final.v CHECK_TILE_SPEF=$(TILE_DIR)/
 
 TOP_FLAT_CORNERS = ss ff
 TOP_CHECKS = $(foreach corner,$(TOP_CORNERS),clock_$(corner)) $(foreach corner,$(TOP_FLAT_CORNERS),flat_$(corner)) slvt_share \
-             tile_abstract $(foreach corner,$(TOP_FLAT_CORNERS),boundary_$(corner)) hops_ff hold_buffers
+             tile_abstract $(foreach corner,$(TOP_FLAT_CORNERS),boundary_$(corner)) hops_ff hold_buffers layers
 
 # top_check name, command: the command's PASS and FAIL lines go to the
 # screen, and its exit status to NAME.status for the summary.
@@ -158,6 +158,10 @@ top-check-hops_ff: $(TOP_FINAL) $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef |
 top-check-tile_abstract: $(TILE_DIR)/6_final.gds $(TOP_TILE_VIEWS)/edi_tile.lef
 	$(call top_check,tile_abstract,$(GDS_PYTHON) scripts/check_abstract.py --gds $(TILE_DIR)/6_final.gds \
 	  --lef $(TOP_TILE_VIEWS)/edi_tile.lef --tech $(LAYER_MAP) --cell edi_tile)
+
+# The routed wires and the supply grid against the layer plan.
+top-check-layers: $(TOP_DIR)/6_final.def
+	$(call top_check,layers,$(top_check_env) CHECK_LEVEL=edi_top CHECK_SCOPE=routed $(CHECK))
 
 top-check-slvt_share: $(TOP_DIR)/6_final.def
 	$(call top_check,slvt_share,python3 scripts/slvt_share.py $< --block edi_tile --max-percent 32)

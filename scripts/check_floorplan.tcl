@@ -72,41 +72,54 @@ proc partner_name {name} {
     return $partner
 }
 
-# UTILIZATION
-set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {![$master isFiller]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
+# SCOPE
+# CHECK_SCOPE=placed (the default) judges a placed DEF in full. CHECK_SCOPE=routed
+# judges the routing and supply layers alone, on a routed DEF, whose port
+# buffers the chain trace below does not follow and whose cells the
+# utilization bounds of the plan do not count.
+set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "placed"}]
+if {$scope ni {placed routed}} {
+    puts "FAIL scope: CHECK_SCOPE is $scope, not placed or routed"
+    exit 1
 }
 
-if {$level eq "edi_tile"} {
-    set utilization [expr {$cell_area / $core_area}]
-    result utilization [expr {$utilization >= $start_utilization - 0.03 && $utilization <= $start_utilization + 0.06}] \
-        [format "%.1f%% of the core placed, start %.0f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
-    result outline [expr {[near $die_width $tile_width] && [near $die_height $tile_height]}] \
-        [format "%.3f x %.3f um, settings %.3f x %.3f" $die_width $die_height $tile_width $tile_height]
-    set aspect [expr {$die_width / $die_height}]
-    result aspect [expr {$aspect >= 3.5 && $aspect <= 4.5}] [format "%.2f:1, long edges north and south" $aspect]
-} else {
-    set row_area 0.0
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+# UTILIZATION
+if {$scope eq "placed"} {
+    set core [$block getCoreArea]
+    set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
     }
-    set utilization [expr {$cell_area / $row_area}]
-    result utilization [expr {$utilization <= $strip_utilization_limit}] \
-        [format "%.1f%% of the rows outside the tiles, limit %.0f%%" [expr {100 * $utilization}] [expr {100 * $strip_utilization_limit}]]
-    set aspect [expr {$die_height / $die_width}]
-    result outline [expr {$aspect >= 0.85 && $aspect <= 1.25}] \
-        [format "%.3f x %.3f um, height over width %.2f" $die_width $die_height $aspect]
+
+    if {$level eq "edi_tile"} {
+        set utilization [expr {$cell_area / $core_area}]
+        result utilization [expr {$utilization >= $start_utilization - 0.03 && $utilization <= $start_utilization + 0.06}] \
+            [format "%.1f%% of the core placed, start %.0f%%" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+        result outline [expr {[near $die_width $tile_width] && [near $die_height $tile_height]}] \
+            [format "%.3f x %.3f um, settings %.3f x %.3f" $die_width $die_height $tile_width $tile_height]
+        set aspect [expr {$die_width / $die_height}]
+        result aspect [expr {$aspect >= 3.5 && $aspect <= 4.5}] [format "%.2f:1, long edges north and south" $aspect]
+    } else {
+        set row_area 0.0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
+        }
+        set utilization [expr {$cell_area / $row_area}]
+        result utilization [expr {$utilization <= $strip_utilization_limit}] \
+            [format "%.1f%% of the rows outside the tiles, limit %.0f%%" [expr {100 * $utilization}] [expr {100 * $strip_utilization_limit}]]
+        set aspect [expr {$die_height / $die_width}]
+        result outline [expr {$aspect >= 0.85 && $aspect <= 1.25}] \
+            [format "%.3f x %.3f um, height over width %.2f" $die_width $die_height $aspect]
+    }
 }
 
 # ROUTING LAYERS
@@ -158,7 +171,8 @@ foreach net [$block getNets] {
         lappend high_wires [$net getName]
     }
 }
-result signal_top_layer [expr {![llength $high_pins] && ![llength $high_wires]}] \
+# A routed DEF without wires is no evidence: the routed scope fails on it.
+result signal_top_layer [expr {![llength $high_pins] && ![llength $high_wires] && ($scope ne "routed" || $routed > 0)}] \
     "[llength $high_pins] pins and [llength $high_wires] of $routed routed nets above $plan_top"
 
 set supply_layers {}
@@ -188,6 +202,11 @@ if {$level eq "edi_tile"} {
 } else {
     result supply_layers [expr {"M8" in $supply_layers && "M9" in $supply_layers && "M7" in $supply_layers}] \
         "grid on [join $supply_layers {, }], M8 and M9 carry supply only"
+}
+
+if {$scope eq "routed"} {
+    puts "$passed passed, $failed failed (routing and supply layers only)"
+    exit [expr {$failed > 0}]
 }
 
 # PINS
