@@ -42,3 +42,17 @@ hold-buffers-tile: tile-check-hold_buffers
 
 hold-buffers-top: top-check-hold_buffers
 	@exit $$(cat $(TOP_CHECK_DIR)/hold_buffers.status)
+
+# DRC WINDOWS
+# The windows that the drc check's draws covered, from the window GDS files
+# of its output folders: the sign-off run's, and any others named, such as
+# runs with --seed.
+DRC_TILE_DIRS ?= $(SIGNOFF_DIR)/edi_tile/drc
+DRC_TOP_DIRS ?= $(SIGNOFF_DIR)/edi_top/drc
+
+.PHONY: drc-windows-tile drc-windows-top
+drc-windows-tile:
+	$(GDS_PYTHON) scripts/drc_windows.py $(DRC_TILE_DIRS)
+
+drc-windows-top:
+	$(GDS_PYTHON) scripts/drc_windows.py $(DRC_TOP_DIRS)
