@@ -156,7 +156,15 @@ Top
     figures: bench_samples_per_kcycle=4000 cell_area_um2=3263.5 power_mw=90.239 setup_slack_ns=0.11087 hold_slack_ns=0.004409
 
 The block draws 90.2 mW at TT (goal 96.0, r11 100.7), with each tile
-counted at its own 5.355 mW. Own checks on this build: check-tile 10 passed, check-top 11 passed, scan
+counted at its own 5.355 mW.
+
+Correction (found in r15): the top's sign-off run above read a layout that
+it exported at 15:18:05, while make was rebuilding the top against the tile
+of commit 87667e0 (the new 6_final.def was written at 15:22:00). Its
+figures and the top's rows of runs/signoff.csv therefore belong to the top
+built against the tile before that commit. The top of commit 87667e0, which
+the own checks above and the clean run r15 read, has setup +105.9 ps, hold
++7.4 ps, cell area 3,278.2 um2, 180,932 um of wire and 90.318 mW (r15). Own checks on this build: check-tile 10 passed, check-top 11 passed, scan
 shift of 8 tile and 3 top chains on the routed netlists, and the four-state
 reset checks, all passed. A run of ``.ci/run`` from a clean clone of commit
 6bcce31 passed in 8 minutes.

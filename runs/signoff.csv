@@ -14,16 +14,16 @@ edi_tile,synth_cells,18738
 edi_tile,timed_endpoints,17732
 edi_tile,wire_length_um,99074.1
 edi_top,bench_samples_per_kcycle,4000
-edi_top,cell_area_um2,3263.53
+edi_top,cell_area_um2,3278.17
 edi_top,core_area_um2,106401
 edi_top,die_area_um2,106563
 edi_top,excepted_endpoints,702
 edi_top,exceptions,20
-edi_top,hold_slack_ns,0.004409
+edi_top,hold_slack_ns,0.007438
 edi_top,max_delays_ns,3.9259
 edi_top,period_ns,0.9259
-edi_top,power_mw,90.2385
-edi_top,setup_slack_ns,0.110869
+edi_top,power_mw,90.3179
+edi_top,setup_slack_ns,0.105865
 edi_top,synth_cells,13632
 edi_top,timed_endpoints,34264
-edi_top,wire_length_um,176516
+edi_top,wire_length_um,180932
