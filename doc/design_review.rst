@@ -290,7 +290,7 @@ reference model.
        BUFx8 and BUFx12. The top keeps the builder's sizes, because its
        registers must land inside the tile flop window.
      - clock power, insertion and skew at SS, TT and FF before and after
-       (check-tile, check-top, power_groups), run r14
+       (check-tile, check-top, power_groups), runs r14 and r15
    * - 25
      - The stock don't-use list bars every fractional-drive cell and with
        them the kit's hold cells, so hold was repaired with BUFx2 and BUFx4:
@@ -301,7 +301,7 @@ reference model.
        buffers the hold cells doubled the output slew, so all others are
        freed in synthesis and repair.
      - hold_buffers in check-tile and check-top (at most 600 and 1,000), the
-       trial in the tool notes, run r14
+       trial in the tool notes, runs r14 and r15
    * - 26
      - Every tile input had a minimum outside delay of 0 ps in both modes,
        although all but scan_in are driven by registers, so 286 hold buffers
@@ -314,7 +314,7 @@ reference model.
        alone (a 10 ps functional minimum left shift hold at FF 3.0 ps short,
        run r14).
      - sign-off slack in shift mode at FF, and the flat hop check of every
-       tile input at FF (hops_ff in check-top), run r14
+       tile input at FF (hops_ff in check-top), runs r14 and r15
    * - 27
      - The chains were stitched by location before the clock tree, so
        consecutive flops hung on different leaves 2,863 times in the tile,
@@ -324,7 +324,7 @@ reference model.
      - Each chain is put in order again after the tree, leaf by leaf, with
        its flops and ends kept.
      - scan-tile and scan-top on the routed netlists, hold buffers by cause
-       (hold_buffers), run r14
+       (hold_buffers), runs r14 and r15
    * - 28
      - Gating the chain's pass-through registers by their valids would hold
        col_out and res_out while their inputs change, which the interface
@@ -336,4 +336,4 @@ reference model.
        four channel clocks), and the groups that hold most clocks are already
        behind clock gates.
      - tile bench (every field checked on every clock), power_groups in
-       run r14
+       runs r14 and r15

@@ -230,6 +230,46 @@ A dash means that the stage did not produce the figure.
      - 0
      - -
      - -
+   * - r15a
+     - 04c8c06
+     - edi_tile
+     - clean make signoff (SIGNOFF PASS)
+     - +39.3
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 2,986
+   * - r15a
+     - 04c8c06
+     - edi_top
+     - clean make signoff (SIGNOFF FAIL on the record check alone)
+     - +105.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 3,278
+   * - r15b
+     - a483b60
+     - both
+     - clean make signoff (SIGNOFF PASS at both levels), layout as r15a
+     - as r15a
+     - 0
+     - as r15a
+     - 0
+     - 0
+     - as r15a
+   * - r16
+     - a483b60
+     - both
+     - release runs; DRC on four further draws (top) and two (tile)
+     - as r15a
+     - 0
+     - as r15a
+     - 0
+     - 0
+     - as r15a
 
 Records:
 
@@ -252,5 +292,8 @@ Records:
 - r13_drc_seeds.rst: DRC on further draws of windows at both levels
 - r14_power_recovery.rst: hold cells, fractional-drive cells, scan order by
   leaf and the tile input minimum, against release 1.0
+- r15_clean_signoff.rst: make signoff from a clean clone for release 1.1,
+  twice, with the figures against r11
+- r16_release.rst: the release runs of 1.1 and DRC on further draws
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
