@@ -76,12 +76,7 @@ proc stitch_chains {flops chains band_height {avoid_last ""}} {
             lappend ordered [list $flop $row $sweep]
         }
         set ordered [lsort -integer -index 1 [lsort -integer -index 2 $ordered]]
-        if {$avoid_last ne ""} {
-            for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
-                if {![string match $avoid_last [[lindex $ordered $last 0] getName]]} break
-            }
-            set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
-        }
+        set ordered [end_on_allowed [lmap entry $ordered {lindex $entry 0}] $avoid_last]
 
         set in_term [$block findBTerm $in_name]
         set net [$in_term getNet]
@@ -89,19 +84,36 @@ proc stitch_chains {flops chains band_height {avoid_last ""}} {
             set net [odb::dbNet_create $block $in_name]
             $in_term connect $net
         }
-        foreach entry $ordered {
-            set flop [lindex $entry 0]
-            [$flop findITerm SI] connect $net
-            set output [$flop findITerm QN]
-            set net [$output getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "[$flop getName]_scan"]
-                $output connect $net
-            }
-        }
+        set net [link_chain $block $net $ordered]
         connect_scan_out $block $out_name $net
         puts "scan: chain $k $in_name -> $out_name, [llength $ordered] flops"
     }
+}
+
+# Last allowed flop to the end
+proc end_on_allowed {flops avoid_last} {
+    if {$avoid_last eq ""} {
+        return $flops
+    }
+    for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+        if {![string match $avoid_last [[lindex $flops $last] getName]]} break
+    }
+    return [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
+}
+
+# Each flop's scan input joins the net before it, and its QN net, made if
+# missing, feeds the next. Returns the net at the chain's end.
+proc link_chain {block net flops} {
+    foreach flop $flops {
+        [$flop findITerm SI] connect $net
+        set output [$flop findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "[$flop getName]_scan"]
+            $output connect $net
+        }
+    }
+    return $net
 }
 
 # The RTL ties each scan output, often through a buffer. The buffer is kept
@@ -234,13 +246,7 @@ proc order_chain_by_leaf {flops avoid_last} {
             lappend ordered {*}$members
         }
     }
-    if {$avoid_last ne ""} {
-        for {set last [expr {[llength $ordered] - 1}]} {$last >= 0} {incr last -1} {
-            if {![string match $avoid_last [[lindex $ordered $last] getName]]} break
-        }
-        set ordered [concat [lreplace $ordered $last $last] [list [lindex $ordered $last]]]
-    }
-    return $ordered
+    return [end_on_allowed $ordered $avoid_last]
 }
 
 proc reorder_chains_by_leaf {in_names out_names {avoid_last ""}} {
@@ -287,16 +293,7 @@ proc reorder_chains_by_leaf {in_names out_names {avoid_last ""}} {
             lappend old_nets [[$pin getNet] getName]
             $pin disconnect
         }
-        set net $first_net
-        foreach flop $ordered {
-            [$flop findITerm SI] connect $net
-            set output [$flop findITerm QN]
-            set net [$output getNet]
-            if {$net eq "NULL"} {
-                set net [odb::dbNet_create $block "[$flop getName]_scan"]
-                $output connect $net
-            }
-        }
+        set net [link_chain $block $first_net $ordered]
         if {$out_at_port} {
             $out_term disconnect
             $out_term connect $net
