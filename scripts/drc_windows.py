@@ -6,7 +6,7 @@ runs the deck on a sample of them, each from a GDS clipped to the window and
 a small halo. This script reads the window GDS files of one or more drc
 output folders, places each window by the centre of the cut shapes (V1 to
 V4) that it holds, and counts the distinct windows per folder and over all
-of them.
+of them, and names each window that no file was placed in.
 
 A window whose cuts fill only part of it can be placed in the neighbouring
 window, so the counts are a lower bound. A window GDS without any cut shape
@@ -113,6 +113,10 @@ def main():
     total = columns * rows
     print(f"all folders: {len(union)} of {total} windows ({columns} x {rows} on a die of "
           f"{width:.3f} x {height:.3f} um), a lower bound")
+    missing = sorted(set((c, r) for c in range(columns) for r in range(rows)) - union)
+    for column, row in missing:
+        print(f"not placed: column {column}, row {row}, x {column * pitch_x:.2f} to {(column + 1) * pitch_x:.2f} um, "
+              f"y {row * pitch_y:.2f} to {(row + 1) * pitch_y:.2f} um")
     if failed:
         return 1
     print(f"PASS drc_windows: {len(union)} of {total} windows placed")
