@@ -270,6 +270,17 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - as r15a
+   * - r17
+     - 00f4ac7
+     - both
+     - clean make signoff (SIGNOFF PASS at both levels), layout as r15a;
+       DRC on 14 further draws (top) and 11 (tile)
+     - as r15a
+     - 0
+     - as r15a
+     - 0
+     - 0
+     - as r15a
 
 Records:
 
@@ -295,5 +306,7 @@ Records:
 - r15_clean_signoff.rst: make signoff from a clean clone for release 1.1,
   twice, with the figures against r11
 - r16_release.rst: the release runs of 1.1 and DRC on further draws
+- r17_scan_cleanup.rst: the scan flow's repeated loops joined, make signoff
+  from a clean clone with byte-identical layouts, and DRC on further draws
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
