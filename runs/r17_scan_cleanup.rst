@@ -60,7 +60,8 @@ again.
    :width: 300
 
 ``.ci/run`` from a clean clone of 00f4ac7, with an empty HOME, passed in
-656 s while the DRC draws used 11 of the 15 cores.
+656 s while the DRC draws used 11 of the 15 cores, and from a clean clone
+of this record's commit in 517 s on an idle machine.
 
 DRC on further draws of windows
 -------------------------------
