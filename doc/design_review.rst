@@ -7,8 +7,9 @@ a fault that such a case showed, with its severity, the fix that the plan and
 the interface notes now carry (or the reason for none), and the test or run
 that covers it. Rows 1 to 14 come from the first review and rows 15 to 19
 from the second, rows 20 to 23 from the review of the first full sign-off,
-and rows 24 to 28 from the review of the power and area recovery after
-release 1.0.
+rows 24 to 28 from the review of the power and area recovery after
+release 1.0, and rows 29 to 38 from the reviews of the release 1.2 ECO (the
+first five before the plan was written, the rest on the plan).
 
 Tile bench runs are named by their case and row (for example case=workload
 row=0), and top bench runs by their test and case (for example test=workload
@@ -337,3 +338,93 @@ reference model.
        behind clock gates.
      - tile bench (every field checked on every clock), power_groups in
        runs r14 and r15
+   * - 29
+     - The reciprocal register is loaded at the end of clock 10 and read by
+       channel R in clock 11 and by channel A in clock 14. Holding it for four
+       clocks could suggest a multicycle path, which does not exist.
+     - minor
+     - Both paths are single-cycle, and no exception is added.
+     - ECO tile sign-off timing (slack, exceptions) with no exception, runs
+       r19 and r20
+   * - 30
+     - A correction placed beside the split multiply, without registers of
+       its own for clocks 11 to 14, gives a flat 200 at sum 355 followed by
+       sum 352 back as 202 on channel A.
+     - serious
+     - The nine-bit table is read in clock 10 into the reciprocal register,
+       which holds it for all four channels, so no correction stands beside
+       the multiply.
+     - tile and top bench, back-to-back flat samples of different sums
+       (case flat_back_to_back), runs r19 and r20
+   * - 31
+     - The sign-off command runs every configuration from the tree's root,
+       where the benches open tests/cases/ and the lock compares those files
+       and the benches with locked copies, so regenerated cases in place would
+       fail the lock.
+     - serious
+     - The patched benches read build/eco/cases, written by the patched
+       generator in the patched copy, and the tree keeps the 1.1 cases and
+       benches.
+     - signoff run --only lock,bench of the ECO configurations from the
+       tree's root, in CI and in run r19
+   * - 32
+     - Coverage and mutants of the changed RTL are not measured if CI runs
+       only the 1.1 configurations.
+     - minor
+     - CI runs lock, design, bench, coverage and mutants of both ECO
+       configurations on the patched copy.
+     - CI (function-tile-eco, function-top-eco)
+   * - 33
+     - The router moves clock trunks to make way, and the top's registers sit
+       only 3.6 ps inside the tile flop window at SS, so a few ps of change in
+       the tile's clock arrival could open the window.
+     - serious
+     - The ECO routes its nets with every clock net held as special wiring
+       and gives the clock nets their own wiring back, and no new cell is
+       left under a clock wire.
+     - clock_ss, clock_tt and clock_ff of check-tile-eco against 1.1, and the
+       top's clock window on the ECO views (check-top-eco), run r19
+   * - 34
+     - With the interpolated table the reciprocal reaches 2,048 for weight
+       sums of 256, 512 and 1,024 (217,576 phase combinations give 256 alone).
+       In 1.1 every entry lies between 1,028 and 2,032, so reciprocal[10] and
+       reciprocal[11] are constants, and a netlist that keeps them returns a
+       flat 200 as 100 there.
+     - serious
+     - The nine-bit table was chosen, whose entries lie between 1,025 and
+       2,046, so both bits keep their 1.1 values and the filter's netlist is
+       unchanged. The cone copied by the ECO ends at reciprocal[9:0].
+     - equiv and rtl of the ECO tile, flat cases at sums 256, 512 and 1,024
+       in both benches, run r19
+   * - 35
+     - The tile pipeline table put the adder tree in clocks 11 to 12 and the
+       reciprocal multiply in 13 to 14, so by the table channels B to A
+       would read the next sample's reciprocal. The RTL sums in clocks 9 and
+       10 and multiplies in 11 and 12.
+     - minor
+     - The table now follows the RTL.
+     - tile bench, back-to-back samples at full rate (case=step_limits_one
+       and flat_back_to_back), runs r19 and r20
+   * - 36
+     - Neither the keep list nor a goal bounds resized start cells, so a
+       repair that upsizes a weight_sum_q register for the larger cone would
+       pass unnoticed.
+     - minor
+     - Goal cells_resized = 0 at the tile. Each ECO stage also fails if a
+       start cell changes master, place or orientation.
+     - frozen and goals of edi_tile_eco, run r19
+   * - 37
+     - The top's keep list left out ports, logic and base_layers, which the
+       frozen check offers as kinds of their own.
+     - minor
+     - All three are kept, with goals of 0 on cells added, moved and
+       resized.
+     - frozen and goals of edi_top_eco, run r19
+   * - 38
+     - The change in non-flat results was given as two thirds of all
+       results without the population it was counted on; 16,000 random
+       channels gave 34%.
+     - minor
+     - The plan now gives the count for case random_a from the model
+       (6,820 of 9,744 results, 12,844 of 38,976 channels).
+     - model, case random_a

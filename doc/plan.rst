@@ -350,14 +350,18 @@ work is registered at the end of its clock.
      - distances and table indexes
    * - 8
      - weight table, twelve signed 10-bit weights
-   * - 9 to 10
-     - channel multiply; weight sum and reciprocal table
+   * - 9
+     - channel R's twelve products, summed in pairs; weight sum
+   * - 10
+     - accumulator of the six pair sums; reciprocal table
    * - 11 to 12
-     - adder tree of twelve products
-   * - 13 to 14
-     - multiply by the reciprocal
+     - multiply by the reciprocal, split at its bit 6
+   * - 13
+     - shift by the weight sum's leading one
+   * - 14
+     - round half up
    * - 15
-     - round, clamp, result chain register
+     - clamp, result chain register
    * - 16
      - channel R at the south pins
    * - 19
@@ -834,3 +838,177 @@ Measurements
        share, partner pins, Liberty within 10 ps of the routed tile, flat
        timing
      - the project's own scripts
+
+Release 1.2: exact flat normalization
+-------------------------------------
+
+Release 1.1 returns a flat footprint up to 2 LSB off in a channel above 64,
+which shows as banding across flat regions of an upscaled frame. Release 1.2
+returns every flat footprint exactly. It is built as an ECO on the routed 1.1
+tile, so the 1.1 RTL, flow and scripts stay as they are and still rebuild
+1.1. The RTL, model, case generator and bench changes stand in a patch that
+the build applies to a copy of the tree, and the ECO itself is a script on
+the routed tile's database. Pins, latency (22 clocks) and throughput (4
+samples per clock) do not change.
+
+Arithmetic
+~~~~~~~~~~
+
+Only the reciprocal changes. With m = s << (12 - n), the normalized weight
+sum (4,096 to 8,191), the table index grows from six to nine bits:
+
+- i = (m >> 3) & 511, the nine bits below the leading one;
+- R(i) = round(2^20 / (512 + i + 0.5)), from 2,046 at i = 0 down to 1,025 at
+  i = 511, so the reciprocal stays 12 bits and bit 11 stays 0;
+- result = (acc * R(i) + 2^(n + 10)) >> (n + 11) as before.
+
+Since s / 2^(n + 11) = m / 2^23, a flat channel v (acc = v * s) returns
+floor(v * m * R(i) / 2^23 + 1/2), which is exactly v when the relative error
+e = m * R(i) / 2^23 - 1 keeps v * |e| below 1/2. The index leaves m / 8
+between 512 + i and 512 + i + 7/8, so the entry, taken at 512 + i + 0.5, is
+within 0.5 / 512 of the exact reciprocal, and its rounding adds at most 0.5
+LSB on 1,025 or more. That bounds |e| by 1.47e-3 and v * |e| by 0.37 for
+every v up to 255, so every weight sum and every channel value comes back
+exactly. The model checks this over every divisor 1 to 8,191 and every value
+0 to 255, where the largest |e| is 1.18e-3 (0.30 LSB at 255).
+
+In 1.1 the six-bit index picks round(2^17 / (64.5 + i)), so |e| reaches
+0.78% and v * |e| reaches 2 LSB at 255. An eight-bit index still leaves
+255 * (1/512 + 0.5/1,025) = 0.62, so 1 LSB. Linear interpolation in a
+65-entry table, round(2^17 / (64 + i)) less ((R(i) - R(i + 1)) * f + 32) >> 6
+with f the six bits below the six-bit index, is exact too.
+
+We chose the nine-bit table on synthesis of the tile with each RTL (ideal
+clocks, no wires, SS). The fan-in cone of the reciprocal registers is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reciprocal
+     - cells
+     - area (um2)
+     - latest arrival at clock 10 (ps)
+     - slack (ps)
+   * - 1.1, six-bit index
+     - 166
+     - 12.8
+     - 624
+     - +240
+   * - nine-bit index
+     - 428
+     - 33.1
+     - 626
+     - +242
+   * - six-bit index and interpolation
+     - 534
+     - 43.7
+     - 695
+     - +172
+
+Synthesis reduces the 512 smooth, monotonic entries to about 430 cells, so
+the nine-bit table is both smaller and faster than the interpolation, whose
+table lookup, 6 x 6 multiply and subtract add 71 ps to the clock-10 path.
+The tile grows by about 20 um2 before repair.
+
+What changes
+~~~~~~~~~~~~
+
+- edi_weights, clock 10: the reciprocal table and its index. The reciprocal
+  register is loaded at the end of clock 10 from weight_sum_q and channel R
+  multiplies by it in clock 11. Both paths are single-cycle, and the register
+  is held for clocks 11 to 14 by the clock-10 enable, so no multicycle path
+  exists around it. In the routed 1.1 tile the worst clock-10 path at SS
+  (weight_sum_q[9] to reciprocal[4]) arrives at 980.7 ps with 112.9 ps of
+  slack, and the new cone arrives within 2 ps of the old one in synthesis.
+- Registers keep their names and widths, and none is added or removed, so
+  the scan chains, the clock tree and its sinks stay as they are.
+  reciprocal[11] stays tied low.
+- edi_filter is unchanged. The reciprocal still lies between 1,025 and
+  2,046, next to the 1.1 range of 1,028 to 2,032, and the filter's widths
+  hold any reciprocal below 2,048.
+- The netlist change is the fan-in cone of the eleven driven reciprocal
+  registers, copied from the resynthesized patched netlist up to the
+  weight_sum_q registers, whose names match. The old cone's gates that feed
+  nothing else are swept.
+- The new table changes 6,820 of the 9,744 results of case random_a (12,844
+  of 38,976 channels) by the model, so every case file is written again
+  from the patched model.
+
+ECO flow
+~~~~~~~~
+
+The ECO stages start from the signed-off 1.1 tile (6_final) and save a
+database after each stage:
+
+- netlist: the fillers come out, the new cone goes in and the dead gates are
+  swept. Each new cell starts at the mean place of the cells that it
+  connects to and is legalized with a site of padding on each side, while
+  every start cell is locked. Repair then sizes and buffers the new cells
+  alone, on placement estimates, aiming 100 ps beyond the clock because the
+  wires take most of that back. A new cell whose pins lie under a clock
+  net's M2 wire is moved;
+- route: the nets of new cells are routed in a scratch copy of the layout in
+  which every clock net is special wiring. The router keeps sound wires and
+  moves signal neighbours where it must, but it cannot touch the held clock
+  wires. The clock nets then take back their own wiring, unchanged, and the
+  layout is checked for DRC and antennas and extracted as the finish
+  extracts it;
+- repair, twice: setup at SS and hold at FF (8 ps margin) on that
+  extraction, in new cells only, each followed by another route;
+- finish: the 1.1 finish and view scripts (fill, DEF, netlist, SPEF, GDS;
+  LEF and Liberty at SS, TT and FF, one session a corner).
+
+Start cells keep their masters, places and orientations through every
+stage, which each stage checks, so no start cell is moved or resized.
+
+The top keeps its 1.1 database. It takes the ECO tile's views as macros and
+its GDS is merged again with the ECO tile's. A fix at the top is made only if
+a report calls for one, as a script on the top's database.
+
+Keep lists
+~~~~~~~~~~
+
+The sign-off configurations of the ECO (edi_tile_eco and edi_top_eco)
+compare each final layout with its 1.1 start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - kept
+     - left out, and why
+   * - edi_tile
+     - ports, pins, pin_order, outline, placement (no start cell moved or
+       removed, except the swept cells of the old cone), clock_tree (its
+       cells, places and sinks)
+     - netlist and logic, because the ECO changes the function; base_layers,
+       because the new cells sit on the base layers; wiring layers, because
+       the changed nets are routed on M2 to M6 like the rest
+   * - edi_top
+     - ports, netlist, logic, placement, clock_tree, base_layers, pins,
+       pin_order, outline and every wiring layer (M1 to M9 and their vias),
+       unless a report calls for a fix
+     - nothing, unless a fix is made; its cells then stand under except with
+       the reason
+
+ECO targets
+~~~~~~~~~~~
+
+Set before the first ECO run:
+
+- flat exactness: 0 LSB over every divisor and value in the model, and
+  every bench run bit-exact to the patched model at both levels;
+- ECO extent at the tile: about 430 cells added (the 428 of the new cone and
+  a few repair buffers), about 170 removed (the old cone and its buffers),
+  none moved (start cells are locked), and about 450 nets rerouted (the new
+  cone's nets and the fourteen weight_sum_q outputs that it joins). The
+  goals are cells_moved at most 40 (0.2% of the 20,757 placed cells),
+  cells_resized 0 and nets_rerouted at most 1,100 (5% of the 22,277 nets);
+- at the top: no cell added, moved or resized (kept netlist and placement,
+  and goals of 0 on the three figures);
+- everything of 1.1 as it stands: the locked limits and outlines, the clock
+  window at SS, TT and FF, tile clock pin to flop and skew (compared before
+  and after the ECO), partner pins, Liberty within 10 ps, flat timing,
+  latency, throughput, IR drop, coverage and mutant bars, power at most 5.70
+  mW a tile and 96.0 mW for the block, tile cell area at most 3,260 um2, hold
+  buffers at most 600 (tile) and 1,000 (top).
