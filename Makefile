@@ -158,7 +158,8 @@ equiv-placed-tile: $(TILE_DIR)/2_place.odb
 	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE_DIR)/2_place.v
 
 .PHONY: ci
-ci: function-tile function-top ci-flow equiv-placed-tile place-top early-top check-floorplan-top
+ci: function-tile function-top ci-flow equiv-placed-tile place-top early-top check-floorplan-top \
+    function-tile-eco function-top-eco
 
 # PICTURES OF THE ROUTED LEVELS
 .PHONY: picture-tile-routed
@@ -260,12 +261,16 @@ handoff-checks: $(addprefix handoff-check-sdc_,$(HANDOFF_MODES))
 	  END { printf "%d passed, %d failed\n", total - failed, failed; exit failed != 0 }' \
 	  $(addsuffix .status,$(HANDOFF_CHECKS))
 
+include mk/eco.mk
+
 # FULL SIGN-OFF
-# Every level from its RTL to GDS, the sign-off command at each level, then
-# the project's own checks. Every part runs, and the target fails if any
-# part failed.
+# Every level from its RTL to GDS, release 1.1 and then its ECO, the sign-off
+# command at each level, then the project's own checks. Every part runs, and
+# the target fails if any part failed.
 # The top is built against the routed tile's views with the pins opened.
-SIGNOFF_PARTS = signoff-tile check-tile scan-tile reset-xcheck signoff-top check-top scan-top handoff check-handoff
+SIGNOFF_PARTS = signoff-tile check-tile scan-tile reset-xcheck signoff-top check-top scan-top handoff check-handoff \
+                signoff-tile-eco check-tile-eco scan-tile-eco reset-xcheck-eco signoff-top-eco check-top-eco scan-top-eco \
+                handoff-eco check-handoff-eco
 
 .PHONY: signoff
 signoff:
