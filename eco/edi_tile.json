@@ -28,10 +28,10 @@
       "+case=step_limits_one,flat_d0 +row=0",
       "+case=step_limits_mixed,saturate_over,flat_back_to_back +row=15",
       "+case=bands_two_thirds +row=1",
-      "+case=bands_two_thirds +row=9 +gaps +seed=2",
+      "+case=bands_two_thirds,reciprocal_sweep +row=9 +gaps +seed=2",
       "+case=random_a,flat_d1 +row=4 +gaps +seed=3",
       "+case=random_b,graded_edges +row=11 +gaps +seed=4",
-      "+case=random_c,step_limits_min +row=14 +gaps +seed=5",
+      "+case=random_c,step_limits_min,reciprocal_sweep +row=14 +gaps +seed=5",
       "+case=borders,borders_1x1,borders_2x3,borders_5x1,flat_d1_s1 +row=0 +scan_mode",
       "+case=borders,borders_5x1 +row=15 +gaps +seed=6",
       "+case=short_spans_0p50,short_spans_0p75,short_spans_0p90 +row=7 +gaps +seed=7",

@@ -132,8 +132,13 @@ $(ECO_TOP_DIR)/6_final.gds: $(ECO_TOP_DIR)/6_final.def $(ECO_TILE_DIR)/6_final.g
 	  --gds $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds) $(abspath $(ECO_TILE_DIR)/6_final.gds) \
 	  --top edi_top --out $@ > $(ECO_TOP_DIR)/gds_merge.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/gds_merge.log; exit 1; }
 
-.PHONY: eco-top
-eco-top: $(ECO_TOP_COPIES) $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_VIEWS)
+# The 1.1 top is built against the routed tile's opened views, so make is
+# called again with those, as for the hand-off.
+.PHONY: eco-top eco-top-files
+eco-top:
+	@$(MAKE) --no-print-directory eco-top-files TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+eco-top-files: $(ECO_TOP_COPIES) $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_VIEWS)
 
 # SIGN-OFF
 .PHONY: signoff-tile-eco signoff-top-eco
@@ -147,10 +152,9 @@ signoff-top-eco: eco-top
 # TARGET CHECKS
 # The 1.1 checks, run again by make on the ECO's folders. The layouts and
 # views are built above, and the inner make takes them as they stand (-o).
-# Partner pins are compared with the 1.1 tile's pin order.
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory STAMP_DIR=$(ECO_DIR)/check-stamps TILE_DIR=$(ECO_TILE_DIR) \
   TOP_DIR=$(ECO_TOP_DIR) TILE_VIEWS=$(ECO_TOP_TILE_VIEWS) TOP_TILE_VIEWS=$(ECO_TOP_TILE_VIEWS) \
-  TILE_PINS=$(TILE_DIR)/edi_tile_pins.csv TOP_PINS=$(TOP_DIR)/edi_top_pins.csv VERIFY_DIR=$(ECO_DIR)/verify \
+  VERIFY_DIR=$(ECO_DIR)/verify \
   XCHECK_TILE_RTL='$(ECO_TILE_RTL)' XCHECK_TOP_RTL='$(addprefix $(ECO_SRC)/,$(TOP_RTL))' \
   HANDOFF_DIR=$(ECO_DIR)/handoff SIGNOFF_DIR=build/signoff \
   $(addprefix -o ,$(ECO_TILE_FINAL) $(ECO_TILE_VIEWS) $(ECO_TOP_COPIES) $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_VIEWS))
@@ -170,12 +174,30 @@ eco-tile-arrivals-%: $(ECO_TILE_FINAL) $(TILE_FINAL) | $(SS_LIBS) $(TT_LIBS) $(F
 	  echo $$? > $(ECO_TILE_DIR)/checks/clock_arrivals_$*.status; \
 	  grep -E '^(PASS|FAIL)' $(ECO_TILE_DIR)/checks/clock_arrivals_$*.log || echo "FAIL clock_arrivals: no result in $(ECO_TILE_DIR)/checks/clock_arrivals_$*.log"
 
-.PHONY: eco-top-unchanged check-tile-eco scan-tile-eco reset-xcheck-eco check-top-eco scan-top-eco handoff-eco check-handoff-eco
-check-tile-eco: eco-tile $(addprefix eco-tile-arrivals-,$(TILE_CORNERS))
+# Each port arc of the ECO tile's Liberty against 1.1's, for the hand-off
+# notes. It fails only when the two models do not hold the same arcs.
+# The ECO tile's pin order file must equal 1.1's.
+eco-tile-pin-order: $(ECO_TILE_FINAL) $(TILE_PINS)
+	@mkdir -p $(ECO_TILE_DIR)/checks
+	@( python3 scripts/pin_order.py --partners $(ECO_TILE_DIR)/6_final.def $(ECO_TILE_DIR)/edi_tile_pins.csv && \
+	  if cmp $(TILE_PINS) $(ECO_TILE_DIR)/edi_tile_pins.csv; then echo "PASS pin_order: the ECO tile's pin order equals 1.1's"; \
+	  else echo "FAIL pin_order: the ECO tile's pin order differs from 1.1's"; exit 1; fi ) \
+	  > $(ECO_TILE_DIR)/checks/pin_order.log 2>&1; echo $$? > $(ECO_TILE_DIR)/checks/pin_order.status; \
+	  grep -E '^(PASS|FAIL)' $(ECO_TILE_DIR)/checks/pin_order.log || echo "FAIL pin_order: no result"
+
+eco-tile-liberty-%: $(ECO_TILE_DIR)/edi_tile_%.lib $(TILE_DIR)/edi_tile_%.lib
+	@mkdir -p $(ECO_TILE_DIR)/checks
+	@python3 scripts/liberty_delta.py $(TILE_DIR)/edi_tile_$*.lib $(ECO_TILE_DIR)/edi_tile_$*.lib --corner $* \
+	  --out $(ECO_TILE_DIR)/checks/liberty_delta_$*.tsv > $(ECO_TILE_DIR)/checks/liberty_delta_$*.log 2>&1; \
+	  echo $$? > $(ECO_TILE_DIR)/checks/liberty_delta_$*.status; \
+	  grep -E '^(PASS|FAIL)' $(ECO_TILE_DIR)/checks/liberty_delta_$*.log || echo "FAIL liberty_delta: no result"
+
+.PHONY: eco-tile-pin-order eco-top-unchanged check-tile-eco scan-tile-eco reset-xcheck-eco check-top-eco scan-top-eco handoff-eco check-handoff-eco
+check-tile-eco: eco-tile eco-tile-pin-order $(addprefix eco-tile-arrivals-,$(TILE_CORNERS)) $(addprefix eco-tile-liberty-,$(TILE_CORNERS))
 	@$(ECO_CHECK_MAKE) check-tile; status=$$?; \
 	  cd $(ECO_TILE_DIR)/checks && awk 'FNR == 1 { total++; if ($$1 != 0) { failed++; print "failed: " FILENAME } } \
-	  END { printf "clock arrivals: %d passed, %d failed\n", total - failed, failed; exit failed != 0 }' \
-	  $(foreach corner,$(TILE_CORNERS),clock_arrivals_$(corner).status) && exit $$status
+	  END { printf "ECO checks: %d passed, %d failed\n", total - failed, failed; exit failed != 0 }' \
+	  pin_order.status $(foreach corner,$(TILE_CORNERS),clock_arrivals_$(corner).status liberty_delta_$(corner).status) && exit $$status
 
 scan-tile-eco: eco-tile
 	@$(ECO_CHECK_MAKE) scan-tile
@@ -184,7 +206,7 @@ reset-xcheck-eco: eco-src
 	@$(ECO_CHECK_MAKE) reset-xcheck
 
 # The ECO top's database must be 1.1's byte for byte, since no fix was made.
-eco-top-unchanged: $(ECO_TOP_COPIES)
+eco-top-unchanged: eco-top
 	@mkdir -p $(ECO_TOP_DIR)/checks
 	@( failed=0; for kind in def v spef; do \
 	    if cmp -s $(TOP_DIR)/6_final.$$kind $(ECO_TOP_DIR)/6_final.$$kind; then echo "same 6_final.$$kind"; \
