@@ -261,7 +261,10 @@ handoff-checks: $(addprefix handoff-check-sdc_,$(HANDOFF_MODES))
 	  END { printf "%d passed, %d failed\n", total - failed, failed; exit failed != 0 }' \
 	  $(addsuffix .status,$(HANDOFF_CHECKS))
 
+# The ECO's checks call make again on the ECO's folders, without its rules.
+ifndef ECO_CHECK
 include mk/eco.mk
+endif
 
 # FULL SIGN-OFF
 # Every level from its RTL to GDS, release 1.1 and then its ECO, the sign-off

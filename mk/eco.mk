@@ -152,7 +152,7 @@ signoff-top-eco: eco-top
 # TARGET CHECKS
 # The 1.1 checks, run again by make on the ECO's folders. The layouts and
 # views are built above, and the inner make takes them as they stand (-o).
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory STAMP_DIR=$(ECO_DIR)/check-stamps TILE_DIR=$(ECO_TILE_DIR) \
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory ECO_CHECK=1 STAMP_DIR=$(ECO_DIR)/check-stamps TILE_DIR=$(ECO_TILE_DIR) \
   TOP_DIR=$(ECO_TOP_DIR) TILE_VIEWS=$(ECO_TOP_TILE_VIEWS) TOP_TILE_VIEWS=$(ECO_TOP_TILE_VIEWS) \
   VERIFY_DIR=$(ECO_DIR)/verify \
   XCHECK_TILE_RTL='$(ECO_TILE_RTL)' XCHECK_TOP_RTL='$(addprefix $(ECO_SRC)/,$(TOP_RTL))' \
@@ -236,3 +236,14 @@ function-tile-eco: eco-src
 
 function-top-eco: eco-src
 	signoff run -j $(CI_JOBS) signoff/edi_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top-eco
+
+# PICTURES
+# The routed ECO tile, and its new cells highlighted on the placement.
+.PHONY: picture-tile-eco
+picture-tile-eco: $(ECO_TILE_FINAL)
+	$(call run_picture,$(ECO_TILE_DIR)/6_final.def,,M1 M2 M3 M4 M5 M6,800,$(ECO_TILE_DIR)/edi_tile_eco_final.png)
+	@PICTURE_DEF=$(ECO_TILE_DIR)/6_final.def PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS)' PICTURE_WIDTH=800 \
+	  PICTURE_CELLS=$(ECO_TILE_DIR)/5_repair_added.txt PICTURE_PNG=$(ECO_TILE_DIR)/edi_tile_eco_cells.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit scripts/eco_picture.tcl \
+	  > $(ECO_TILE_DIR)/edi_tile_eco_cells.log 2>&1 || { tail -20 $(ECO_TILE_DIR)/edi_tile_eco_cells.log; exit 1; }
+	@echo "picture $(ECO_TILE_DIR)/edi_tile_eco_cells.png"
