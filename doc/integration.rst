@@ -293,6 +293,56 @@ Both pin-order files have the same columns, one row per signal pin.
      - for a tile pin on the north or south edge, the pin on the same track
        and layer at the other edge
 
+Release 1.2 views
+-----------------
+
+Release 1.2 changes the tile alone, by an ECO on the routed 1.1 tile, so
+that flat footprints return exactly (the reciprocal table grows from 64 to
+512 entries). ``make handoff-eco`` collects its views into build/eco/handoff
+with the same names and a manifest. For the chip team:
+
+- edi_tile.lef has 1.1's pins, shapes, outline and blockage. The pins stand
+  in another order in the file, because the ECO's layout went through DEF.
+- edi_tile.gds, .v, .spef and the three Liberty files are new. The netlist
+  keeps every register of 1.1 under its name, with 798 cells added and 131
+  removed inside the weights unit, and no cell of 1.1 moved or resized.
+- The block's database, DEF, netlist, SPEF and both SDC files equal 1.1's
+  byte for byte. Its GDS is merged again with the ECO tile's.
+- Pins, pin order, latency (22 clocks) and throughput are unchanged.
+
+Port timing of the tile models against 1.1, the largest change over every
+table point of the port arcs (run r18, scripts/liberty_delta.py; a minus on
+setup means an easier check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - input setup
+     - input hold
+     - clock to output
+   * - SS
+     - -3.9 to 0.0 ps
+     - 0.0 to +4.1 ps
+     - 0.0 to +4.3 ps
+   * - TT
+     - -2.6 to 0.0 ps
+     - 0.0 to +2.8 ps
+     - 0.0 to +3.1 ps, except one load column of col_out_cmd_data[21],
+       23 ps earlier
+   * - FF
+     - -1.7 to 0.0 ps
+     - 0.0 to +1.9 ps
+     - 0.0 to +4.3 ps, except one load column of res_out_data[3], 17 ps
+       later
+
+The two outliers are single load points of the characterized tables. At
+every port the models of both releases lie within 1.2 ps of the routed
+tile's own timing (check-tile, model_ss, model_tt and model_ff). The tile's
+internal worst setup at SS is now +11.7 ps on the reciprocal path, so the
+models' minimum period at SS rises by 27.5 ps to 914.2 ps, below the
+clock of 925.9 ps.
+
 Scan
 ----
 
@@ -321,8 +371,9 @@ Known limits
 - A sample that reuses its window and waits for late credits is measured
   from its credit reservation. No design with finite result storage can
   bound it from the beat (design review row 18).
-- On flat images, channels above 64 can come out up to 2 LSB off the ideal
-  value, a property of the specified six-bit reciprocal index.
+- In release 1.1, channels above 64 of a flat image can come out up to
+  2 LSB off, a property of its six-bit reciprocal index. Release 1.2
+  returns every flat footprint exactly.
 - Back-to-back spans cost no clocks at steps up to 0.5. Above 0.5 a span
   change costs up to 16 clocks, because the six-column store would need
   about 4 / (1 - s) columns to hide it.

@@ -281,6 +281,17 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - as r15a
+   * - r18
+     - 4340317
+     - edi_tile ECO
+     - ECO on the routed 1.1 tile (nine-bit reciprocal table), SIGNOFF PASS
+       at edi_tile_eco; top on the ECO tile's views
+     - +11.7
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 3,054.0
 
 Records:
 
@@ -308,5 +319,7 @@ Records:
 - r16_release.rst: the release runs of 1.1 and DRC on further draws
 - r17_scan_cleanup.rst: the scan flow's repeated loops joined, make signoff
   from a clean clone with byte-identical layouts, and DRC on further draws
+- r18_eco_tile.rst: the release 1.2 ECO on the routed 1.1 tile, its timing
+  closure, the routing with the clock nets held, and its first sign-off
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
