@@ -185,6 +185,13 @@ eco-tile-pin-order: $(ECO_TILE_FINAL) $(TILE_PINS)
 	  > $(ECO_TILE_DIR)/checks/pin_order.log 2>&1; echo $$? > $(ECO_TILE_DIR)/checks/pin_order.status; \
 	  grep -E '^(PASS|FAIL)' $(ECO_TILE_DIR)/checks/pin_order.log || echo "FAIL pin_order: no result"
 
+# The clock nets keep their pins and wiring through the ECO, entry for entry.
+eco-tile-clock-wiring: $(ECO_TILE_FINAL) $(TILE_FINAL)
+	@mkdir -p $(ECO_TILE_DIR)/checks
+	@python3 scripts/compare_clock_nets.py $(TILE_DIR)/6_final.def $(ECO_TILE_DIR)/6_final.def \
+	  > $(ECO_TILE_DIR)/checks/clock_wiring.log 2>&1; echo $$? > $(ECO_TILE_DIR)/checks/clock_wiring.status; \
+	  grep -E '^(PASS|FAIL)' $(ECO_TILE_DIR)/checks/clock_wiring.log || echo "FAIL clock_wiring: no result"
+
 eco-tile-liberty-%: $(ECO_TILE_DIR)/edi_tile_%.lib $(TILE_DIR)/edi_tile_%.lib
 	@mkdir -p $(ECO_TILE_DIR)/checks
 	@python3 scripts/liberty_delta.py $(TILE_DIR)/edi_tile_$*.lib $(ECO_TILE_DIR)/edi_tile_$*.lib --corner $* \
@@ -192,12 +199,12 @@ eco-tile-liberty-%: $(ECO_TILE_DIR)/edi_tile_%.lib $(TILE_DIR)/edi_tile_%.lib
 	  echo $$? > $(ECO_TILE_DIR)/checks/liberty_delta_$*.status; \
 	  grep -E '^(PASS|FAIL)' $(ECO_TILE_DIR)/checks/liberty_delta_$*.log || echo "FAIL liberty_delta: no result"
 
-.PHONY: eco-tile-pin-order eco-top-unchanged check-tile-eco scan-tile-eco reset-xcheck-eco check-top-eco scan-top-eco handoff-eco check-handoff-eco
-check-tile-eco: eco-tile eco-tile-pin-order $(addprefix eco-tile-arrivals-,$(TILE_CORNERS)) $(addprefix eco-tile-liberty-,$(TILE_CORNERS))
+.PHONY: eco-tile-pin-order eco-tile-clock-wiring eco-top-unchanged check-tile-eco scan-tile-eco reset-xcheck-eco check-top-eco scan-top-eco handoff-eco check-handoff-eco
+check-tile-eco: eco-tile eco-tile-pin-order eco-tile-clock-wiring $(addprefix eco-tile-arrivals-,$(TILE_CORNERS)) $(addprefix eco-tile-liberty-,$(TILE_CORNERS))
 	@$(ECO_CHECK_MAKE) check-tile; status=$$?; \
 	  cd $(ECO_TILE_DIR)/checks && awk 'FNR == 1 { total++; if ($$1 != 0) { failed++; print "failed: " FILENAME } } \
 	  END { printf "ECO checks: %d passed, %d failed\n", total - failed, failed; exit failed != 0 }' \
-	  pin_order.status $(foreach corner,$(TILE_CORNERS),clock_arrivals_$(corner).status liberty_delta_$(corner).status) && exit $$status
+	  pin_order.status clock_wiring.status $(foreach corner,$(TILE_CORNERS),clock_arrivals_$(corner).status liberty_delta_$(corner).status) && exit $$status
 
 scan-tile-eco: eco-tile
 	@$(ECO_CHECK_MAKE) scan-tile
