@@ -8,7 +8,7 @@ ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_CASES = $(ECO_DIR)/cases
 ECO_PATCH = eco/release_1_2.patch
-ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/*.py))
+ECO_SOURCES = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.rst tb/models/*.sv model/*.py tests/*.py))
 
 # PATCHED COPY
 $(eval $(call content_stamp,eco-src,$(ECO_PATCH) $(ECO_SOURCES)))
