@@ -864,16 +864,16 @@ sum (4,096 to 8,191), the table index grows from six to nine bits:
 
 Since s / 2^(n + 11) = m / 2^23, a flat channel v (acc = v * s) returns
 floor(v * m * R(i) / 2^23 + 1/2), which is exactly v when the relative error
-e = m * R(i) / 2^23 - 1 keeps v * |e| below 1/2. The index leaves m / 8
+e = m * R(i) / 2^23 - 1 keeps v * abs(e) below 1/2. The index leaves m / 8
 between 512 + i and 512 + i + 7/8, so the entry, taken at 512 + i + 0.5, is
 within 0.5 / 512 of the exact reciprocal, and its rounding adds at most 0.5
-LSB on 1,025 or more. That bounds |e| by 1.47e-3 and v * |e| by 0.37 for
+LSB on 1,025 or more. That bounds abs(e) by 1.47e-3 and v * abs(e) by 0.37 for
 every v up to 255, so every weight sum and every channel value comes back
 exactly. The model checks this over every divisor 1 to 8,191 and every value
-0 to 255, where the largest |e| is 1.18e-3 (0.30 LSB at 255).
+0 to 255, where the largest abs(e) is 1.18e-3 (0.30 LSB at 255).
 
-In 1.1 the six-bit index picks round(2^17 / (64.5 + i)), so |e| reaches
-0.78% and v * |e| reaches 2 LSB at 255. An eight-bit index still leaves
+In 1.1 the six-bit index picks round(2^17 / (64.5 + i)), so abs(e) reaches
+0.78% and v * abs(e) reaches 2 LSB at 255. An eight-bit index still leaves
 255 * (1/512 + 0.5/1,025) = 0.62, so 1 LSB. Linear interpolation in a
 65-entry table, round(2^17 / (64 + i)) less ((R(i) - R(i + 1)) * f + 32) >> 6
 with f the six bits below the six-bit index, is exact too.

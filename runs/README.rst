@@ -292,6 +292,18 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,054.0
+   * - r19
+     - 0c2a5ab
+     - all four
+     - clean make signoff of release 1.2 (SIGNOFF PASS at edi_tile, edi_top,
+       edi_tile_eco and edi_top_eco); 1.1 as r15, ECO as r18; DRC on
+       further draws of the ECO layouts
+     - tile +11.7, top +105.9
+     - 0
+     - tile +1.9, top +7.4
+     - 0
+     - 0
+     - 3,054.0
 
 Records:
 
@@ -321,5 +333,7 @@ Records:
   from a clean clone with byte-identical layouts, and DRC on further draws
 - r18_eco_tile.rst: the release 1.2 ECO on the routed 1.1 tile, its timing
   closure, the routing with the clock nets held, and its first sign-off
+- r19_clean_signoff.rst: make signoff from a clean clone for release 1.2,
+  and DRC on further draws of the ECO layouts
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
