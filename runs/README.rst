@@ -335,5 +335,6 @@ Records:
   closure, the routing with the clock nets held, and its first sign-off
 - r19_clean_signoff.rst: make signoff from a clean clone for release 1.2,
   and DRC on further draws of the ECO layouts
+- r20_release.rst: the release runs of 1.2
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
