@@ -2,6 +2,13 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := place-top
 
+# CLOCK
+# The core clock's period comes from the design file, as the sign-off command
+# reads it. The SDC files state the same figure in ps.
+clock_period = $(shell python3 -c 'import json, sys; print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == sys.argv[2]][0])' $(1) $(2) 2>/dev/null)
+CORE_PERIOD_NS := $(call clock_period,design.json,core_clk)
+CORE_PERIOD_PS := $(shell python3 -c 'print(round(1000 * $(CORE_PERIOD_NS), 1))')
+
 # KIT
 TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 vt_tag = $(patsubst %VT,%,$(1))
@@ -158,8 +165,7 @@ equiv-placed-tile: $(TILE_DIR)/2_place.odb
 	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE_DIR)/2_place.v
 
 .PHONY: ci
-ci: function-tile function-top ci-flow equiv-placed-tile place-top early-top check-floorplan-top \
-    function-tile-eco function-top-eco
+ci: function-tile function-top ci-flow equiv-placed-tile place-top early-top check-floorplan-top
 
 # PICTURES OF THE ROUTED LEVELS
 .PHONY: picture-tile-routed
@@ -261,19 +267,12 @@ handoff-checks: $(addprefix handoff-check-sdc_,$(HANDOFF_MODES))
 	  END { printf "%d passed, %d failed\n", total - failed, failed; exit failed != 0 }' \
 	  $(addsuffix .status,$(HANDOFF_CHECKS))
 
-# The ECO's checks call make again on the ECO's folders, without its rules.
-ifndef ECO_CHECK
-include mk/eco.mk
-endif
-
 # FULL SIGN-OFF
-# Every level from its RTL to GDS, release 1.1 and then its ECO, the sign-off
+# Every level from its RTL to GDS, the sign-off
 # command at each level, then the project's own checks. Every part runs, and
 # the target fails if any part failed.
 # The top is built against the routed tile's views with the pins opened.
-SIGNOFF_PARTS = signoff-tile check-tile scan-tile reset-xcheck signoff-top check-top scan-top handoff check-handoff \
-                signoff-tile-eco check-tile-eco scan-tile-eco reset-xcheck-eco signoff-top-eco check-top-eco scan-top-eco \
-                handoff-eco check-handoff-eco
+SIGNOFF_PARTS = signoff-tile check-tile scan-tile reset-xcheck signoff-top check-top scan-top handoff check-handoff
 
 .PHONY: signoff
 signoff:

@@ -23,7 +23,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9259, "target_ns": 0.9259},
+    {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333},
     {"port": "cfg_clk", "period_ns": 4.0, "target_ns": 4.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
@@ -39,11 +39,11 @@
     "seconds": 5,
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=stream +case=random_a +span_gaps +texel_gaps +slots=16 +credit_delay=8 +seed=1",
-      "+test=stream +case=random_b,random_c,graded_edges,diagonal_exact +span_gaps +texel_gaps +slots=9 +credit_delay=3 +seed=2",
-      "+test=stream +case=borders,borders_1x1,borders_2x3,borders_5x1 +texel_gaps +seed=3",
-      "+test=stream +case=step_limits_one,step_limits_min,step_limits_mixed +span_gaps +seed=4",
-      "+test=stream +case=bands_two_thirds,strong_edges +span_gaps +texel_gaps +slots=4 +credit_delay=2 +seed=5",
+      "+test=stream +case=random_a,flat_d0 +span_gaps +texel_gaps +slots=16 +credit_delay=8 +seed=1",
+      "+test=stream +case=random_b,random_c,graded_edges,diagonal_exact,reciprocal_sweep +span_gaps +texel_gaps +slots=9 +credit_delay=3 +seed=2",
+      "+test=stream +case=borders,borders_1x1,borders_2x3,borders_5x1,flat_d1_s1 +texel_gaps +seed=3",
+      "+test=stream +case=step_limits_one,step_limits_min,step_limits_mixed,flat_back_to_back +span_gaps +seed=4",
+      "+test=stream +case=bands_two_thirds,strong_edges,flat_d1 +span_gaps +texel_gaps +slots=4 +credit_delay=2 +seed=5",
       "+test=registers +case=saturate_zero,saturate_over,saturate_ones,saturate_wide",
       "+test=credits +case=short_spans_0p50,short_spans_0p75,short_spans_0p90,workload +slots=8 +credit_delay=6 +seed=6",
       "+test=core_reset +case=strong_edges +seed=7 +scan_mode",

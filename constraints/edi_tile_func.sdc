@@ -1,5 +1,5 @@
 # CORE CLOCK
-set core_period 925.9
+set core_period 833.3
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -22,11 +22,11 @@ set_load 4 [all_outputs]
 # Every tile input goes straight into a flop and every output comes from one,
 # and a hop between tiles is one abutting pin row. The hop's flops share one
 # period less 28 ps of uncertainty and 62 ps of skew (25 ps between tile clock
-# pins, 37 ps between port registers), so each side keeps 418 ps inside and
-# sees 480 ps outside.
+# pins, 37 ps between port registers), so each side keeps 371 ps inside and
+# sees 434 ps outside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set hop_budget 480
+set hop_budget 434
 set_input_delay {*}$outside -max $hop_budget [all_inputs -no_clocks]
 set_output_delay {*}$outside -max $hop_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

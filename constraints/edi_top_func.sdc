@@ -1,5 +1,5 @@
 # CLOCKS
-set core_period 925.9
+set core_period 833.3
 set cfg_period 4000
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name cfg_clk -period $cfg_period [get_ports cfg_clk]

@@ -62,7 +62,7 @@ set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]
 
 # CFG_CLK TO CORE_CLK
 # The crossings keep their functional bound of one core_clk period.
-set crossing_bound 925.9
+set crossing_bound 833.3
 # The request toggle enters the core's two-flop synchronizer. The bound keeps
 # its delay within one core_clk period, and hold is not checked because the
 # clocks have no phase relation.

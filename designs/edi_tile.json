@@ -13,7 +13,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9259, "target_ns": 0.9259}
+    {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333}
   ],
   "reset": {"port": "rst_in_n", "active": "low", "sync": true},
   "bench": {
@@ -25,14 +25,14 @@
     "seconds": 1,
     "plusargs": [
       "+case=workload +row=0",
-      "+case=step_limits_one +row=0",
-      "+case=step_limits_mixed,saturate_over +row=15",
+      "+case=step_limits_one,flat_d0 +row=0",
+      "+case=step_limits_mixed,saturate_over,flat_back_to_back +row=15",
       "+case=bands_two_thirds +row=1",
-      "+case=bands_two_thirds +row=9 +gaps +seed=2",
-      "+case=random_a +row=4 +gaps +seed=3",
+      "+case=bands_two_thirds,reciprocal_sweep +row=9 +gaps +seed=2",
+      "+case=random_a,flat_d1 +row=4 +gaps +seed=3",
       "+case=random_b,graded_edges +row=11 +gaps +seed=4",
-      "+case=random_c,step_limits_min +row=14 +gaps +seed=5",
-      "+case=borders,borders_1x1,borders_2x3,borders_5x1 +row=0 +scan_mode",
+      "+case=random_c,step_limits_min,reciprocal_sweep +row=14 +gaps +seed=5",
+      "+case=borders,borders_1x1,borders_2x3,borders_5x1,flat_d1_s1 +row=0 +scan_mode",
       "+case=borders,borders_5x1 +row=15 +gaps +seed=6",
       "+case=short_spans_0p50,short_spans_0p75,short_spans_0p90 +row=7 +gaps +seed=7",
       "+case=strong_edges,strong_edges_t8191,saturate_zero,saturate_ones,saturate_wide,diagonal_exact +row=8"

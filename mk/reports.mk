@@ -6,7 +6,7 @@
 SIGNOFF_DIR ?= build/signoff
 TILE_HOLD_BUFFER_MAX = 600
 TOP_HOLD_BUFFER_MAX = 1000
-REPORT_CLOCKS = core_clk=925.9 cfg_clk=4000
+REPORT_CLOCKS = core_clk=$(CORE_PERIOD_PS) cfg_clk=4000
 
 # power_groups level, level folder, extra LEFs
 define power_groups

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import argparse
-import functools
 import os
 import random
 import sys
@@ -35,14 +34,70 @@ WEIGHT_TABLE = (
 )
 
 RECIPROCAL_TABLE = (
-    2032, 2001, 1971, 1942, 1913, 1886, 1859, 1833,
-    1808, 1783, 1759, 1736, 1713, 1691, 1670, 1649,
-    1628, 1608, 1589, 1570, 1551, 1533, 1515, 1498,
-    1481, 1464, 1448, 1432, 1417, 1402, 1387, 1372,
-    1358, 1344, 1331, 1317, 1304, 1291, 1279, 1266,
-    1254, 1242, 1231, 1219, 1208, 1197, 1186, 1176,
-    1165, 1155, 1145, 1135, 1125, 1116, 1106, 1097,
-    1088, 1079, 1070, 1061, 1053, 1044, 1036, 1028,
+    2046, 2042, 2038, 2034, 2030, 2026, 2022, 2018,
+    2015, 2011, 2007, 2003, 1999, 1995, 1992, 1988,
+    1984, 1980, 1977, 1973, 1969, 1965, 1962, 1958,
+    1954, 1951, 1947, 1944, 1940, 1936, 1933, 1929,
+    1926, 1922, 1919, 1915, 1912, 1908, 1905, 1901,
+    1898, 1894, 1891, 1888, 1884, 1881, 1877, 1874,
+    1871, 1867, 1864, 1861, 1858, 1854, 1851, 1848,
+    1844, 1841, 1838, 1835, 1832, 1828, 1825, 1822,
+    1819, 1816, 1813, 1809, 1806, 1803, 1800, 1797,
+    1794, 1791, 1788, 1785, 1782, 1779, 1776, 1773,
+    1770, 1767, 1764, 1761, 1758, 1755, 1752, 1749,
+    1746, 1743, 1740, 1737, 1735, 1732, 1729, 1726,
+    1723, 1720, 1718, 1715, 1712, 1709, 1706, 1704,
+    1701, 1698, 1695, 1693, 1690, 1687, 1684, 1682,
+    1679, 1676, 1674, 1671, 1668, 1666, 1663, 1660,
+    1658, 1655, 1653, 1650, 1647, 1645, 1642, 1640,
+    1637, 1635, 1632, 1629, 1627, 1624, 1622, 1619,
+    1617, 1614, 1612, 1609, 1607, 1605, 1602, 1600,
+    1597, 1595, 1592, 1590, 1588, 1585, 1583, 1580,
+    1578, 1576, 1573, 1571, 1569, 1566, 1564, 1562,
+    1559, 1557, 1555, 1552, 1550, 1548, 1545, 1543,
+    1541, 1539, 1536, 1534, 1532, 1530, 1527, 1525,
+    1523, 1521, 1519, 1516, 1514, 1512, 1510, 1508,
+    1505, 1503, 1501, 1499, 1497, 1495, 1493, 1491,
+    1488, 1486, 1484, 1482, 1480, 1478, 1476, 1474,
+    1472, 1470, 1468, 1466, 1463, 1461, 1459, 1457,
+    1455, 1453, 1451, 1449, 1447, 1445, 1443, 1441,
+    1439, 1437, 1435, 1433, 1432, 1430, 1428, 1426,
+    1424, 1422, 1420, 1418, 1416, 1414, 1412, 1410,
+    1408, 1407, 1405, 1403, 1401, 1399, 1397, 1395,
+    1393, 1392, 1390, 1388, 1386, 1384, 1382, 1381,
+    1379, 1377, 1375, 1373, 1372, 1370, 1368, 1366,
+    1364, 1363, 1361, 1359, 1357, 1356, 1354, 1352,
+    1350, 1349, 1347, 1345, 1343, 1342, 1340, 1338,
+    1337, 1335, 1333, 1332, 1330, 1328, 1326, 1325,
+    1323, 1321, 1320, 1318, 1316, 1315, 1313, 1312,
+    1310, 1308, 1307, 1305, 1303, 1302, 1300, 1299,
+    1297, 1295, 1294, 1292, 1291, 1289, 1287, 1286,
+    1284, 1283, 1281, 1280, 1278, 1276, 1275, 1273,
+    1272, 1270, 1269, 1267, 1266, 1264, 1263, 1261,
+    1260, 1258, 1257, 1255, 1254, 1252, 1251, 1249,
+    1248, 1246, 1245, 1243, 1242, 1240, 1239, 1237,
+    1236, 1234, 1233, 1231, 1230, 1229, 1227, 1226,
+    1224, 1223, 1221, 1220, 1219, 1217, 1216, 1214,
+    1213, 1212, 1210, 1209, 1207, 1206, 1205, 1203,
+    1202, 1200, 1199, 1198, 1196, 1195, 1194, 1192,
+    1191, 1190, 1188, 1187, 1186, 1184, 1183, 1181,
+    1180, 1179, 1178, 1176, 1175, 1174, 1172, 1171,
+    1170, 1168, 1167, 1166, 1164, 1163, 1162, 1161,
+    1159, 1158, 1157, 1155, 1154, 1153, 1152, 1150,
+    1149, 1148, 1147, 1145, 1144, 1143, 1142, 1140,
+    1139, 1138, 1137, 1135, 1134, 1133, 1132, 1131,
+    1129, 1128, 1127, 1126, 1124, 1123, 1122, 1121,
+    1120, 1118, 1117, 1116, 1115, 1114, 1113, 1111,
+    1110, 1109, 1108, 1107, 1106, 1104, 1103, 1102,
+    1101, 1100, 1099, 1097, 1096, 1095, 1094, 1093,
+    1092, 1091, 1089, 1088, 1087, 1086, 1085, 1084,
+    1083, 1082, 1080, 1079, 1078, 1077, 1076, 1075,
+    1074, 1073, 1072, 1071, 1069, 1068, 1067, 1066,
+    1065, 1064, 1063, 1062, 1061, 1060, 1059, 1058,
+    1056, 1055, 1054, 1053, 1052, 1051, 1050, 1049,
+    1048, 1047, 1046, 1045, 1044, 1043, 1042, 1041,
+    1040, 1039, 1038, 1037, 1036, 1035, 1034, 1033,
+    1032, 1031, 1030, 1029, 1028, 1027, 1026, 1025,
 )
 
 
@@ -67,8 +122,8 @@ def weight_formula(index):
 
 
 def reciprocal_formula(index):
-    # 2^18 / (129 + 2i) has an odd denominator, so it never ties.
-    return round_half_away(Fraction(2 ** 18, 129 + 2 * index))
+    # 2^21 / (1025 + 2i) has an odd denominator, so it never ties.
+    return round_half_away(Fraction(2 ** 21, 1025 + 2 * index))
 
 
 def check_tables():
@@ -76,11 +131,16 @@ def check_tables():
         if WEIGHT_TABLE[index] != weight_formula(index):
             raise RuntimeError(f"weight table entry {index} is {WEIGHT_TABLE[index]}, "
                                f"formula gives {weight_formula(index)}")
+        if not -512 <= WEIGHT_TABLE[index] < 512:
+            raise RuntimeError(f"weight table entry {index} does not fit 10 bits")
+    if len(RECIPROCAL_TABLE) != 512:
+        raise RuntimeError(f"reciprocal table has {len(RECIPROCAL_TABLE)} entries, expected 512")
+    for index in range(512):
         if RECIPROCAL_TABLE[index] != reciprocal_formula(index):
             raise RuntimeError(f"reciprocal table entry {index} is {RECIPROCAL_TABLE[index]}, "
                                f"formula gives {reciprocal_formula(index)}")
-        if not -512 <= WEIGHT_TABLE[index] < 512 or not 0 < RECIPROCAL_TABLE[index] < 4096:
-            raise RuntimeError(f"table entry {index} does not fit its width")
+        if RECIPROCAL_TABLE[index] >> 10 != 1:
+            raise RuntimeError(f"reciprocal table entry {index} does not fit 12 bits with bits 11 and 10 at 0 and 1")
 
 
 check_tables()
@@ -282,6 +342,13 @@ def leading_one(value):
     return value.bit_length() - 1
 
 
+def table_reciprocal(divisor):
+    """Leading one, table index and reciprocal of a divisor of 1 to 8191."""
+    leading = leading_one(divisor)
+    index = ((divisor << (12 - leading)) >> 3) & 511
+    return leading, index, RECIPROCAL_TABLE[index]
+
+
 def normalize(acc, leading, reciprocal):
     return (acc * reciprocal + (1 << (leading + 10))) >> (leading + 11)
 
@@ -322,9 +389,7 @@ def sample(image, regs, x, y):
     # Normalization
     result.weight_sum = sum(tap.weight for tap in result.taps)
     result.weight_sum_used = max(result.weight_sum, 1)
-    result.leading_one = leading_one(result.weight_sum_used)
-    result.reciprocal_index = ((result.weight_sum_used << (12 - result.leading_one)) >> 6) & 63
-    result.reciprocal = RECIPROCAL_TABLE[result.reciprocal_index]
+    result.leading_one, result.reciprocal_index, result.reciprocal = table_reciprocal(result.weight_sum_used)
 
     # Filter, one channel at a time
     for index in range(4):
@@ -428,30 +493,15 @@ def read_case(path):
                 raw_threshold=raw_threshold, raw_stretch_limit=raw_stretch_limit, spans=spans, results=results)
 
 
+# Names resolve from the repository root, as in the benches. tests/cases still
+# holds the release 1.1 results, so the regenerated cases are read instead.
 def find_case(name):
     if os.path.exists(name):
         return name
-    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    return os.path.join(root, "tests", "cases", name + ".hex")
+    return os.path.join("build", "eco", "cases", name + ".hex")
 
 
 # SELF-TEST
-
-@functools.lru_cache(maxsize=None)
-def normalizers():
-    entries = []
-    for weight_sum in range(1, 12 * WEIGHT_TABLE[0] + 1):
-        leading = leading_one(weight_sum)
-        entries.append((weight_sum, leading, RECIPROCAL_TABLE[((weight_sum << (12 - leading)) >> 6) & 63]))
-    return entries
-
-
-@functools.lru_cache(maxsize=None)
-def flat_error_bound(value):
-    """Largest error of a flat colour channel after normalization, over every weight sum."""
-    return max(abs(normalize(value * weight_sum, leading, reciprocal) - value)
-               for weight_sum, leading, reciprocal in normalizers())
-
 
 def selftest():
     failures = []
@@ -462,7 +512,7 @@ def selftest():
 
     # Tables
     check_tables()
-    print("tables: weight and reciprocal tables equal their formulas")
+    print("tables: weight table and 512-entry reciprocal table equal their formulas and widths")
 
     # Registers
     expect("X_STEP 0", stored_value("X_STEP", 0), 1)
@@ -506,24 +556,43 @@ def selftest():
     image = Image(5, 5, [lit if index == 12 else 0 for index in range(25)])
     record = sample(image, Registers(width=5, height=5, threshold=8191, stretch_limit=7), 2 << 12, 2 << 12)
     expect("example weights", [tap.weight for tap in record.taps], [-4, -29, -4, 480, -4, 0, -29, -4, -29, 0, 0, 0])
+    # m = 377 << 4 = 6032 gives i = 754 & 511 = 242, so R = round(2^21 / 1509) = 1390
     expect("example normalization", (record.weight_sum, record.leading_one, record.reciprocal_index,
-                                     record.reciprocal), (377, 8, 30, 1387))
+                                     record.reciprocal), (377, 8, 242, 1390))
     expect("example acc", record.acc, [96000, 48000, 24000, 122400])
-    expect("example result", record.result, 0xFF3F7FFE)
+    expect("example result", record.result, 0xFF407FFF)
+
+    # Flat exactness over every divisor
+    flat_misses = 0
+    worst = 0
+    low, high = 4095, 0
+    relative_error = Fraction(0)
+    for divisor in range(1, 8192):
+        leading, _, value = table_reciprocal(divisor)
+        low = min(low, value)
+        high = max(high, value)
+        normalized = divisor << (12 - leading)
+        relative_error = max(relative_error, abs(Fraction(normalized * value, 1 << 23) - 1))
+        for level in range(256):
+            returned = normalize(level * divisor, leading, value)
+            if returned != level:
+                flat_misses += 1
+                worst = max(worst, abs(returned - level))
+                if flat_misses <= 10:
+                    failures.append(f"flat value {level} at divisor {divisor} returns {returned}")
+    expect("reciprocal range", (low, high), (1025, 2046))
+    print(f"flat exactness: divisors 1 to 8191, values 0 to 255, {flat_misses} of {8191 * 256} pairs off, "
+          f"largest error {worst} LSB, reciprocal {low} to {high}, largest |m R / 2^23 - 1| "
+          f"{float(relative_error):.3e} ({255 * float(relative_error):.2f} LSB at 255)")
 
     # Flat images
-    # The reciprocal is within 1/128 of the true one, so channels up to 64 come back exactly and 255 can be
-    # off by 2. Both limits are fixed here rather than derived from normalize(), which is what is under test.
-    exact_limit = 64
-    error_limit = 2
-    expect("flat exact limit", (flat_error_bound(exact_limit), flat_error_bound(exact_limit + 1) > 0), (0, True))
     rng = random.Random(1)
     worst = 0
     flat_samples = 0
     for trial in range(24):
         width = rng.randint(1, 40)
         height = rng.randint(1, 20)
-        colour = [rng.randrange(exact_limit + 1) if trial % 2 else rng.randrange(256) for _ in range(4)]
+        colour = [rng.randrange(256) for _ in range(4)]
         texel = sum(value << (8 * index) for index, value in enumerate(colour))
         image = Image(width, height, [texel] * (width * height))
         regs = Registers(width=width, height=height, threshold=rng.randrange(8192), stretch_limit=rng.randrange(8))
@@ -535,9 +604,9 @@ def selftest():
             for index, value in enumerate(colour):
                 error = abs(record.channels[index] - value)
                 worst = max(worst, error)
-                if error > (0 if value <= exact_limit else error_limit):
+                if error:
                     failures.append(f"flat colour {texel:08x} at ({x:#x}, {y:#x}) gave {record.result:08x}")
-    print(f"flat images: {flat_samples} samples, largest channel error {worst}")
+    print(f"flat images: {flat_samples} samples, largest channel error {worst} LSB")
 
     for failure in failures[:20]:
         print("FAIL " + failure)

@@ -108,6 +108,19 @@ def strong_edge_image(rng, width, height):
     return Image(width, height, texels)
 
 
+def diagonal_stripe_image(rng, width, height):
+    """Stripes two texels wide, at 135 degrees in the west half and 45 degrees in the east half."""
+    texels = []
+    for y in range(height):
+        for x in range(width):
+            position = x + y if x < width // 2 else x - y
+            if (position // 2) % 2:
+                texels.append(pack(*[rng.randrange(190, 256) for _ in range(4)]))
+            else:
+                texels.append(pack(*[rng.randrange(64) for _ in range(4)]))
+    return Image(width, height, texels)
+
+
 # SPANS
 
 def random_span(rng, image, width):
@@ -237,6 +250,17 @@ def case_strong_edges(name, threshold):
     return Case(name, image, ONE // 2, ONE // 2, threshold, 7, spans)
 
 
+# Only odd weight sums from 839 to 1019 read the odd reciprocal entries from 327
+# to 507, and the other cases rarely reach them. A diagonal edge at stretch 5
+# gives sums from 799 to 1196, so most footprints of this image are such edges
+# and the odd steps sweep their phases.
+def case_reciprocal_sweep():
+    rng = random.Random(907)
+    image = diagonal_stripe_image(rng, 64, 48)
+    spans = [Span(rng.randrange(4 * ONE, 56 * ONE), rng.randrange(2 * ONE, 20 * ONE), 32) for _ in range(10)]
+    return Case("reciprocal_sweep", image, 37, 53, 0, 5, spans)
+
+
 def all_cases():
     return [
         case_workload(),
@@ -260,6 +284,7 @@ def all_cases():
         case_short_spans("short_spans_0p90", 803, fixed(0.9)),
         case_strong_edges("strong_edges", 0),
         case_strong_edges("strong_edges_t8191", 8191),
+        case_reciprocal_sweep(),
     ]
 
 
@@ -325,6 +350,8 @@ class Statistics:
     def __init__(self):
         self.direction_strength = Counter()
         self.indexes = Counter()
+        self.reciprocal_entries = Counter()
+        self.entries_by_leading_one = {}
         self.samples = 0
         self.weight_sum_min = None
         self.weight_sum_max = None
@@ -338,6 +365,8 @@ class Statistics:
         self.direction_strength[(record.direction, record.strength)] += 1
         for tap in record.taps:
             self.indexes[tap.index] += 1
+        self.reciprocal_entries[record.reciprocal_index] += 1
+        self.entries_by_leading_one.setdefault(record.leading_one, set()).add(record.reciprocal_index)
         if self.weight_sum_min is None or record.weight_sum < self.weight_sum_min:
             self.weight_sum_min = record.weight_sum
         if self.weight_sum_max is None or record.weight_sum > self.weight_sum_max:
@@ -353,6 +382,8 @@ class Statistics:
         holes = [f"direction {direction} strength {strength}" for direction, strength in cells
                  if not self.direction_strength[(direction, strength)]]
         holes += [f"weight index {index}" for index in range(64) if not self.indexes[index]]
+        # Weight sums 512 to 1023 all occur, and each gives its own index, so every entry can be read.
+        holes += [f"reciprocal entry {index}" for index in range(512) if not self.reciprocal_entries[index]]
         return holes
 
     def report(self):
@@ -367,6 +398,13 @@ class Statistics:
         for start in range(0, 64, 16):
             print(f"{start:2d}-{start + 15:2d} " + " ".join(f"{self.indexes[index]:6d}"
                                                          for index in range(start, start + 16)))
+        print()
+        read = sum(1 for index in range(512) if self.reciprocal_entries[index])
+        least = min(range(512), key=lambda index: self.reciprocal_entries[index])
+        print(f"reciprocal table: {read} of 512 entries read, least read entry {least} "
+              f"({self.reciprocal_entries[least]} samples)")
+        print("entries read by leading one: " + ", ".join(f"n {leading} {len(entries)}" for leading, entries
+                                                          in sorted(self.entries_by_leading_one.items())))
         print()
         print(f"samples {self.samples}")
         print(f"weight sum {self.weight_sum_min} to {self.weight_sum_max}, below 1 in {self.below_one} samples")
@@ -402,7 +440,7 @@ def main():
     if holes:
         print(f"COVERAGE MISS: {len(holes)} bins never hit: " + ", ".join(holes))
         return 1
-    print("coverage complete: every direction and strength bin and every weight index hit")
+    print("coverage complete: every direction and strength bin, every weight index and every reciprocal entry hit")
     return 0
 
 

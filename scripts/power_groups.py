@@ -12,7 +12,6 @@ HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w
 SIZE = re.compile(r"_ASAP7_75t_\w+$")
 QUIET_SHARE = 0.1
 TOLERANCE = 0.001
-DEFAULT_CLOCKS = ["core_clk=925.9", "cfg_clk=4000"]
 REPORT_FIGURES = ["internal_power_mw", "switching_power_mw", "leakage_power_mw", "power_mw"]
 
 
@@ -23,7 +22,7 @@ def parse_arguments():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs, for pin directions")
     parser.add_argument("--top", help="module to read, by default the only one")
-    parser.add_argument("--clock", action="append", help=f"clock port and period in ps (default {' '.join(DEFAULT_CLOCKS)})")
+    parser.add_argument("--clock", action="append", required=True, help="clock port and period in ps, as core_clk=833.3")
     parser.add_argument("--report", help="sign-off report.json, whose power figures the total must match")
     parser.add_argument("--out", help="TSV of the same rows")
     return parser.parse_args()
@@ -196,7 +195,7 @@ def main():
                 raise ValueError(f"{arguments.report} has no {', '.join(absent)}")
         check_names(design, power, arguments.netlist)
 
-        periods = dict(text.split("=") for text in arguments.clock or DEFAULT_CLOCKS)
+        periods = dict(text.split("=") for text in arguments.clock)
         periods = {clock: float(period) for clock, period in periods.items() if clock in design.ports}
         if not periods:
             raise ValueError(f"no clock port of {design.name} is named by --clock")

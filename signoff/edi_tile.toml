@@ -15,20 +15,20 @@ name = "shift"
 sdc = ["constraints/edi_tile_shift.sdc"]
 
 # PORT BUDGETS
-# A hop between tiles leaves each side 418 ps inside, so 480 ps outside.
+# A hop between tiles leaves each side 371 ps inside, so 434 ps outside.
 # Inputs driven by a register see at least 10 ps outside at FF in both
 # modes. The first tile's scan_in, and in scan mode its rst_in_n, come from
 # ports, and hold repair reads the functional SDC alone, so both keep 0.
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
-input_ns = [0.010, 0.480]
-output_ns = [0.0, 0.480]
+input_ns = [0.010, 0.434]
+output_ns = [0.0, 0.434]
 
 [[timing.port]]
 name = ["scan_in*", "rst_in_n"]
 modes = ["func"]
-input_ns = [0.0, 0.480]
+input_ns = [0.0, 0.434]
 
 [[timing.port]]
 name = ["*"]
@@ -57,11 +57,13 @@ what = "unread_input"
 names = ["res_in_data[56]", "res_in_data[57]", "res_in_data[58]", "res_in_data[59]", "res_in_data[60]", "res_in_data[61]", "res_in_data[62]", "res_in_data[63]"]
 reason = "the oldest byte leaves the chain"
 
-# RELEASE 1.1 GOALS
-# About 5% below release 1.0's 5.98 mW, and its 3,286.9 um2 of cells.
+# GOALS
+# Release 1.1's goals were about 5% below release 1.0's 5.98 mW and its
+# 3,286.9 um2 of cells. At 833.3 ps the power goal is 5.70 mW scaled by
+# 925.9 / 833.3, the same energy for each sample, and the cell goal stays.
 [[goal]]
 figure = "power_mw"
-max = 5.70
+max = 6.33
 
 [[goal]]
 figure = "cell_area_um2"

@@ -31,8 +31,8 @@ sdc = ["constraints/edi_top_shift.sdc"]
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [0.0, 0.37]
-output_ns = [0.0, 0.37]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -150,8 +150,9 @@ what = "unread_input"
 names = ["span_data[60]", "span_data[61]", "span_data[62]", "span_data[63]"]
 reason = "reserved bits of the span request, which the interface says are ignored"
 
-# RELEASE 1.1 GOALS
-# About 5% below release 1.0's 100.7 mW.
+# GOALS
+# Release 1.1's goal was about 5% below release 1.0's 100.7 mW. At 833.3 ps
+# it is 96.0 mW scaled by 925.9 / 833.3, the same energy for each sample.
 [[goal]]
 figure = "power_mw"
-max = 96.0
+max = 106.7

@@ -48,11 +48,33 @@ def excess_bit_error(magnitude, threshold):
     return 1 + min(6, excess >> 6)
 
 
+# Release 1.1 read R from round(2^17 / (64.5 + i)) at the top six bits below
+# the leading one, and a flat channel above 64 could come back 2 LSB low (a
+# flat 255 at weight sum 256 gave 253).
+RELEASE_1_1_RECIPROCALS = (
+    2032, 2001, 1971, 1942, 1913, 1886, 1859, 1833,
+    1808, 1783, 1759, 1736, 1713, 1691, 1670, 1649,
+    1628, 1608, 1589, 1570, 1551, 1533, 1515, 1498,
+    1481, 1464, 1448, 1432, 1417, 1402, 1387, 1372,
+    1358, 1344, 1331, 1317, 1304, 1291, 1279, 1266,
+    1254, 1242, 1231, 1219, 1208, 1197, 1186, 1176,
+    1165, 1155, 1145, 1135, 1125, 1116, 1106, 1097,
+    1088, 1079, 1070, 1061, 1053, 1044, 1036, 1028,
+)
+
+
+def release_1_1_reciprocal(divisor):
+    leading = model.leading_one(divisor)
+    index = ((divisor << (12 - leading)) >> 6) & 63
+    return leading, index, RELEASE_1_1_RECIPROCALS[index]
+
+
 model_along_across = model.along_across
 
 FAULTS = {
     "exact ceiling": ("along_across", exact_ceiling_error),
     "excess bit 1": ("edge_strength", excess_bit_error),
+    "release 1.1 reciprocal": ("table_reciprocal", release_1_1_reciprocal),
 }
 
 
@@ -148,6 +170,92 @@ def case_graded_edges(rows, span_target):
     return pick_spans(case, "excess bit 1", rows, span_target, 8, place)
 
 
+# FLAT IMAGES
+# A flat footprint has no gradient. Any threshold above 0 gives strength 0 and
+# direction 0, and threshold 0 gives strength 1 and direction 1 with a stretch
+# of 0 or 1 by the stretch limit. Directions 2 and 3 and stretches above 1
+# never occur, and the weight sum then follows from the phases alone.
+def flat_image(colour, width, height):
+    return Image(width, height, [pack(*colour)] * (width * height))
+
+
+def release_1_1_error(weight_sum, value):
+    leading, _, reciprocal = release_1_1_reciprocal(max(weight_sum, 1))
+    return model.normalize(value * weight_sum, leading, reciprocal) - value
+
+
+# Phases on a grid of 1/256 texel, fine enough to reach every weight sum at
+# which release 1.1 was 2 LSB off.
+def phases_by_sum(regs):
+    image = flat_image((0, 0, 0, 0), 1, 1)
+    phases = {}
+    for fy in range(0, ONE, 16):
+        for fx in range(0, ONE, 16):
+            phases.setdefault(model.sample(image, regs, fx, fy).weight_sum, []).append((fx, fy))
+    return phases
+
+
+def case_flat(name, seed, colour, threshold, stretch_limit, fixed_phases=None):
+    rng = random.Random(seed)
+    width, height = 20, 12
+    case = Case(name, flat_image(colour, width, height), ONE, ONE, threshold, stretch_limit, [])
+    phases = phases_by_sum(case.registers)
+    sums = [weight_sum for weight_sum in sorted(phases) if abs(release_1_1_error(weight_sum, 255)) >= 2]
+    case.notes = []
+    for number, weight_sum in enumerate(sums):
+        fx, fy = (fixed_phases or {}).get(weight_sum, rng.choice(phases[weight_sum]))
+        if (fx, fy) not in phases[weight_sum]:
+            raise SystemExit(f"{name}: phase ({fx}, {fy}) does not give weight sum {weight_sum}")
+        column = (3 + 7 * number) % width
+        row = (2 + 5 * number) % height
+        case.spans.append(Span(column * ONE + fx, row * ONE + fy, 2))
+        errors = sorted({release_1_1_error(weight_sum, value) for value in colour} - {0})
+        case.notes.append(f"weight sum {weight_sum}, x phase {fx}, y phase {fy}, "
+                          f"release 1.1 off by {', '.join(str(error) for error in errors)}")
+    case.fault = "release 1.1 reciprocal"
+    return case
+
+
+# BACK-TO-BACK SAMPLES ON A FLAT FOOTPRINT
+# At x step 1/32 the samples of a span follow each other every four clocks
+# and most neighbours differ in weight sum. A channel that took the next
+# sample's reciprocal would come back off the flat value, so only spans where
+# that fault shows are kept.
+def next_reciprocal_misses(image, regs, span):
+    records = [model.sample(image, regs, model.sample_x(span, regs, column), span.y0) for column in range(span.width)]
+    misses = 0
+    for current, following in zip(records, records[1:]):
+        value = model.normalize(current.acc[3], following.leading_one, following.reciprocal)
+        if min(max(value, 0), 255) != current.channels[3]:
+            misses += 1
+    return misses, records
+
+
+def case_flat_back_to_back(span_target):
+    rng = random.Random(929)
+    width, height = 24, 16
+    columns = 32
+    case = Case("flat_back_to_back", flat_image((200, 200, 200, 200), width, height), ONE // 32, ONE, 0x40, 4, [])
+    regs = case.registers
+    case.notes = []
+    x0, y0 = 5 * ONE + 1025, 3 * ONE + 1
+    while len(case.spans) < span_target:
+        span = Span(x0, y0, columns)
+        x0 = rng.randrange(2, width - 3) * ONE + rng.randrange(ONE)
+        y0 = rng.randrange(height) * ONE + rng.randrange(ONE)
+        misses, records = next_reciprocal_misses(case.image, regs, span)
+        if misses < columns // 2:
+            continue
+        case.spans.append(span)
+        sums = [record.weight_sum for record in records]
+        changes = sum(1 for first, second in zip(sums, sums[1:]) if first != second)
+        case.notes.append(f"y phase {span.y0 & 0xFFF}, x phases {span.x0 & 0xFFF} on in steps of 128, weight sums "
+                          f"{sums[0]}, {sums[1]} ... ({min(sums)} to {max(sums)}), {changes} of {columns - 1} neighbours "
+                          f"differ in sum, {misses} miss with the next sample's reciprocal")
+    case.fault = None
+    return case
+
+
 # OUTPUT
 
 def write_case(case, directory):
@@ -175,14 +283,17 @@ def write_case(case, directory):
     lines.extend(f"{texel:08x}" for texel in case.image.texels)
 
     differ = 0
+    notes = getattr(case, "notes", None)
     for index, span in enumerate(case.spans):
         lines.append(f"// results span {index}: x0 {span.x0:#08x} y0 {span.y0:#08x} W {span.width}")
+        if notes:
+            lines.append(f"// {notes[index]}")
         for column in range(span.width):
             x = model.sample_x(span, regs, column)
             for row in range(model.ROWS):
                 y = model.sample_y(span, regs, row)
                 result = sample_result(case.image, regs, x, y)
-                if result != sample_result(case.image, regs, x, y, case.fault):
+                if case.fault and result != sample_result(case.image, regs, x, y, case.fault):
                     differ += 1
                 lines.append(f"{result:08x}")
 
@@ -190,7 +301,12 @@ def write_case(case, directory):
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     samples = model.ROWS * sum(span.width for span in case.spans)
-    print(f"{case.name}: {len(case.spans)} spans, {samples} samples, {differ} differ with the {case.fault} fault")
+    if case.fault:
+        print(f"{case.name}: {len(case.spans)} spans, {samples} samples, {differ} differ with the {case.fault} fault")
+    else:
+        print(f"{case.name}: {len(case.spans)} spans, {samples} samples")
+    for index, note in enumerate(notes or []):
+        print(f"  span {index}: {note}")
 
 
 def main():
@@ -204,6 +320,12 @@ def main():
     # the third tile of the east column.
     write_case(case_diagonal_exact(rows=[8], span_target=10), arguments.out)
     write_case(case_graded_edges(rows=[10, 11], span_target=8), arguments.out)
+
+    # Flat cases, with y step 1.0 so that every row of a span has its phase
+    write_case(case_flat("flat_d0", 941, (255, 65, 1, 200), 0x40, 4, fixed_phases={256: (1664, 768)}), arguments.out)
+    write_case(case_flat("flat_d1", 942, (254, 64, 0, 128), 0, 0), arguments.out)
+    write_case(case_flat("flat_d1_s1", 943, (128, 200, 254, 255), 0, 7), arguments.out)
+    write_case(case_flat_back_to_back(span_target=6), arguments.out)
     return 0
 
 

@@ -1,14 +1,17 @@
 // Four-state reset testbench of one tile: no control output may be unknown once reset has acted.
 module edi_tile_reset_tb;
 
-  localparam real PERIOD_NS = 0.9259;
   localparam int  RESET_CYCLES = 52;
   localparam int  ACTED_EDGES = 2;          // rst_q is low and the logic has reset
   localparam int  RUN_CYCLES = 100;
 
   logic core_clk = 1'b0;
+  real  period_ns;                          // core_clk, from the design file
 
-  always #(PERIOD_NS / 2.0) core_clk = ~core_clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) $fatal(1, "XCHECK FAIL: no +period_ns");
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
 
   // DUT PORTS
   // The bus above is unknown until the release, as it is while the top's own logic resets.

@@ -1,7 +1,6 @@
 // Four-state reset testbench of the top: no control output may be unknown once reset has acted.
 module edi_top_reset_tb;
 
-  localparam real CORE_PERIOD_NS = 0.9259;
   localparam real CFG_PERIOD_NS = 4.0;
   localparam int  RESET_CORE_CYCLES = 52;
   localparam int  RESET_CFG_CYCLES = 12;
@@ -12,8 +11,12 @@ module edi_top_reset_tb;
   // CLOCKS
   logic core_clk = 1'b0;
   logic cfg_clk = 1'b0;
+  real  period_ns;                     // from the design file
 
-  always #(CORE_PERIOD_NS / 2.0) core_clk = ~core_clk;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) $fatal(1, "XCHECK FAIL: no +period_ns");
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
 
   initial begin
     #(1.37);
