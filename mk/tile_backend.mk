@@ -67,10 +67,13 @@ final-tile: $(TILE_FINAL) $(TILE_PINS)
 views-tile: $(TILE_PLACE_VIEWS) $(TILE_ROUTE_VIEWS)
 
 # SIGN-OFF
-# One whole run at a time, in its own folder.
+# One whole run at a time, in its own folder. SIGNOFF_FLAGS=--record writes
+# the run's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff-tile
 signoff-tile: $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.gds
-	signoff run -j $(THREADS) signoff/edi_tile.toml --out build/signoff/edi_tile
+	signoff run -j $(THREADS) signoff/edi_tile.toml $(SIGNOFF_FLAGS) --out build/signoff/edi_tile
 
 # TARGET CHECKS
 # Insertion delay, skew and the port-register window at every corner, the

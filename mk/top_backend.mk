@@ -103,7 +103,7 @@ final-top: $(TOP_FINAL) $(TOP_PINS)
 .PHONY: signoff-top
 signoff-top: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds tile-views-top
 	@test -f build/signoff/edi_tile/report.json || { echo "signoff-top: run the tile's sign-off first"; exit 1; }
-	signoff run -j $(THREADS) signoff/edi_top.toml -D tile_views=$(TOP_TILE_VIEWS) --out build/signoff/edi_top
+	signoff run -j $(THREADS) signoff/edi_top.toml -D tile_views=$(TOP_TILE_VIEWS) $(SIGNOFF_FLAGS) --out build/signoff/edi_top
 
 # TARGET CHECKS
 # Insertion delay and skew over the block at SS, TT and FF, flat timing
