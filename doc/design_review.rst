@@ -8,8 +8,9 @@ the interface notes now carry (or the reason for none), and the test or run
 that covers it. Rows 1 to 14 come from the first review and rows 15 to 19
 from the second, rows 20 to 23 from the review of the first full sign-off,
 rows 24 to 28 from the review of the power and area recovery after
-release 1.0, and rows 29 to 38 from the reviews of the release 1.2 ECO (the
-first five before the plan was written, the rest on the plan).
+release 1.0, rows 29 to 38 from the reviews of the release 1.2 ECO (the
+first five before the plan was written, the rest on the plan), and rows 39
+to 45 from the review of the release 2.0 plan (1.2 GHz).
 
 Tile bench runs are named by their case and row (for example case=workload
 row=0), and top bench runs by their test and case (for example test=workload
@@ -428,3 +429,61 @@ reference model.
      - The plan now gives the count for case random_a from the model
        (6,820 of 9,744 results, 12,844 of 38,976 channels).
      - model, case random_a
+   * - 39
+     - The draft budgets left out the setup uncertainty: 372 ps inside and
+       462 ps outside plus 28 ps is 862 ps, above 833.3 ps, so the tile
+       would keep 343 ps inside, and the top's insides were 28 ps high.
+     - serious
+     - Tile: 371 ps inside and 434 ps outside (371 + 434 + 28 = 833 ps).
+       Top insides: texel 435, span 390 and result 340 ps.
+     - sdc of both levels, and flat timing at the top at 833.3 ps, run r21
+   * - 40
+     - A fold that changes only the period fails CI: the top's func scan
+       ports get 40% of the clock in the SDC (333 ps) against 370 ps in the
+       configuration, so 38 ports fail the early sdc check by 36.7 ps, the
+       tile's hop budget moves the same way, and design files left at
+       0.9259 ns run the benches and the power workload at the old clock.
+     - serious
+     - The first landing moves every budget to 833.3 ps: the tile's hop
+       budget in its SDC and configuration, the top's scan ports as 40% of
+       their clock in the configuration, and the design files' clocks.
+     - early sign-off of both levels and CI on the first landing
+   * - 41
+     - The release 1.2 tile is not a baseline for 2.0: its clock-10 cone was
+       placed around locked cells (+11.7 ps against +112.9 ps in 1.1) and
+       would read about -81 ps at 833.3 ps.
+     - serious
+     - The gap is counted from the 1.2 sign-off figures and measured on a
+       build of the folded RTL at 833.3 ps from synthesis on.
+     - gap tables of the plan (Speed grade 2.0), run r21
+   * - 42
+     - A freeze at placed WNS within 5% of the period leaves too much for
+       the last ECO: -41.7 ps placed plus the 27 ps lost from placement to
+       sign-off in 1.0 ends near -69 ps.
+     - serious
+     - A build is frozen once its placed WNS with the Vt plan in is at
+       least 27 ps above zero, or the plan names the stage that recovers the
+       rest.
+     - placed and signed-off figures of run r21 (+28.8 ps placed, +23.2 ps
+       at sign-off)
+   * - 43
+     - The period also stands in the shift SDC's crossing bound, the reset
+       benches, the report scripts' clock lists and a script default.
+     - minor
+     - The SDC files give 833.3 ps, and the reset benches and the power
+       report take the period from design.json, whose clock the sign-off
+       command reads too.
+     - sdc of both levels, reset-xcheck and power groups, run r21
+   * - 44
+     - The fold's CI places both levels at 833.3 ps, so budgets that come
+       only with a later plan would fail it.
+     - minor
+     - The budgets are part of the first landing.
+     - CI on the first landing
+   * - 45
+     - The +92.6 ps gap rule holds only for core_clk register-to-register
+       paths: tile ports lose 46.6 ps, the top's func scan ports 55.6 ps and
+       cfg_clk endpoints nothing.
+     - minor
+     - The plan's gap table states the loss for each kind of endpoint.
+     - plan (Speed grade 2.0, Gap to close)

@@ -24,7 +24,7 @@ Clocks
      - root
      - notes
    * - core_clk
-     - 925.9 ps (1.08 GHz)
+     - 833.3 ps (1.2 GHz)
      - middle of the north edge, at the centre channel
      - shared with the texture L1 and the shader core. Block root to any
        flop is at most 595 ps with at most 100 ps of skew (figures below).

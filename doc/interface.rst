@@ -25,7 +25,7 @@ Top ports
      - 1
      -
      - north
-     - data ports and tiles, 925.9 ps
+     - data ports and tiles, 833.3 ps
    * - cfg_clk
      - in
      - 1
@@ -301,7 +301,7 @@ four-clock issue slot).
 One sampler's share of a 3840 x 2160 frame is 1,036,800 samples. At four
 samples per clock with free span changes (for example spans of 16 or more
 columns at step 0.5) that is 259,200 clocks plus one first fill, at most
-259,261 clocks, or 240.06 us at 1.08 GHz.
+259,261 clocks, or 216.05 us at 1.2 GHz.
 
 Latency
 -------

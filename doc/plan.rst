@@ -4,9 +4,12 @@ leerfish-edi plan
 leerfish-edi is the edge-directed interpolation sampler of one shader core's
 texture unit. It takes spans of output samples and columns of source texels,
 and returns filtered RGBA8 samples at four samples per clock. The block is
-hardened on ASAP7 at 1.08 GHz (core_clk, 925.9 ps) at SS, 0.63 V, 100 C, as
+hardened on ASAP7 at 1.2 GHz (core_clk, 833.3 ps) at SS, 0.63 V, 100 C, as
 sixteen copies of one hardened filter tile (edi_tile) under a top level
 (edi_top) that holds the ports and the control. It contains no SRAM.
+Releases 1.0 to 1.2 ran at 1.08 GHz (925.9 ps). Release 2.0 is the faster
+speed grade of the same function, with the outline, pins, port budgets,
+clock tree targets, latency and throughput of 1.x (see Speed grade 2.0).
 
 The ports, registers and formats are given in the interface notes. This
 document gives the function, the pipeline, the floorplan and the clocking.
@@ -509,7 +512,7 @@ bypass) are used at both levels. One module per file.
 Clocks, resets and modes
 ------------------------
 
-- core_clk runs at 925.9 ps and cfg_clk at 4.0 ns, asynchronous to each
+- core_clk runs at 833.3 ps and cfg_clk at 4.0 ns, asynchronous to each
   other. Setup uncertainty is 28 ps and hold uncertainty 8 ps, with 5% OCV
   on cells and nets. Hold is also checked at FF.
 - The modes are func (scan_en 0, scan_mode 0) and shift (scan_en 1,
@@ -622,15 +625,15 @@ less the 28 ps setup uncertainty.
    * - texel (tex_valid, tex_data in, tex_ready out)
      - core_clk
      - 370 ps
-     - 528 ps
+     - 435 ps
    * - span (span_valid, span_data in, span_ready out)
      - core_clk
      - 415 ps
-     - 483 ps
+     - 390 ps
    * - result (res_valid, res_data out, res_credit in)
      - core_clk
      - 465 ps
-     - 433 ps
+     - 340 ps
    * - register (cfg\_ ports)
      - cfg_clk
      - 1.6 ns
@@ -649,12 +652,13 @@ tile boundary is one flop in the upper tile, its south pin, the abutting north
 pin and one flop in the lower tile, so both tiles share one period:
 
 - the two inside shares plus the clock skew between the two flops must fit in
-  925.9 - 28 = 897.9 ps,
+  833.3 - 28 = 805.3 ps,
 - the skew between the flops is at most 25 ps between tile clock pins plus
   37 ps between two port registers, each of which arrives within 18 ps of its
   tile's mean port-register arrival, so 62 ps,
-- that leaves 836 ps, split equally: 418 ps inside each tile, so an outside
-  delay of 480 ps on every north and south data pin,
+- that leaves 743 ps, split equally: 371 ps inside each tile, so an outside
+  delay of 434 ps on every north and south data pin (371 + 434 + 28 =
+  833 ps),
 - for hold, every tile input except scan_in is driven by a register, of the
   tile to the north or of the top, so it takes a minimum outside delay of
   10 ps (below), except scan_in and rst_in_n, and the outputs take none. Hold across the hop is judged
@@ -807,10 +811,10 @@ Throughput and frame
 Each tile does 12 tap multiplies per clock and a sample needs 48 (12 taps, four
 channels), so sixteen tiles give 16 x 12 / 48 = 4 samples per clock. One
 sampler's share of a 3840 x 2160 frame is 3840 x 2160 / 8 = 1,036,800
-samples, which is 259,200 clocks, or 240.0 us at 1.08 GHz. The requirement
-gives 240 us for this pass, so the steady rate meets it exactly and leaves
-nothing for the first fill of 58 to 61 clocks (derived from the RTL), which
-makes the frame 240.06 us. Every span change must also be free. The
+samples, which is 259,200 clocks, or 216.0 us at 1.2 GHz (240.0 us at
+1.08 GHz, exactly the 240 us that the requirement gives this pass). The
+first fill of 58 to 61 clocks (derived from the RTL) adds 0.05 us. Every
+span change must also be free. The
 distributor's six column slots make that true for steps up to 0.5 with spans
 of 16 or more columns, which covers upscaling a 1920 x 1080 source. The
 interface notes give the rate for other spans and steps.
@@ -844,12 +848,12 @@ Release 1.2: exact flat normalization
 
 Release 1.1 returns a flat footprint up to 2 LSB off in a channel above 64,
 which shows as banding across flat regions of an upscaled frame. Release 1.2
-returns every flat footprint exactly. It is built as an ECO on the routed 1.1
-tile, so the 1.1 RTL, flow and scripts stay as they are and still rebuild
-1.1. The RTL, model, case generator and bench changes stand in a patch that
-the build applies to a copy of the tree, and the ECO itself is a script on
-the routed tile's database. Pins, latency (22 clocks) and throughput (4
-samples per clock) do not change.
+returns every flat footprint exactly. It was built as an ECO on the routed
+1.1 tile, whose patch, stages and sign-off configurations stay in release
+1.2's own commit. From release 2.0 on the change stands in the RTL, the
+model, the case generators and the benches, and both levels are built from
+synthesis. Pins, latency (22 clocks) and throughput (4 samples per clock) do
+not change.
 
 Arithmetic
 ~~~~~~~~~~
@@ -910,105 +914,128 @@ the nine-bit table is both smaller and faster than the interpolation, whose
 table lookup, 6 x 6 multiply and subtract add 71 ps to the clock-10 path.
 The tile grows by about 20 um2 before repair.
 
-What changes
-~~~~~~~~~~~~
+In the RTL
+~~~~~~~~~~
 
 - edi_weights, clock 10: the reciprocal table and its index. The reciprocal
   register is loaded at the end of clock 10 from weight_sum_q and channel R
   multiplies by it in clock 11. Both paths are single-cycle, and the register
   is held for clocks 11 to 14 by the clock-10 enable, so no multicycle path
-  exists around it. In the routed 1.1 tile the worst clock-10 path at SS
-  (weight_sum_q[9] to reciprocal[4]) arrives at 980.7 ps with 112.9 ps of
-  slack, and the new cone arrives within 2 ps of the old one in synthesis.
-- Registers keep their names and widths, and none is added or removed, so
-  the scan chains, the clock tree and its sinks stay as they are.
-  reciprocal[11] stays tied low.
-- edi_filter is unchanged. The reciprocal still lies between 1,025 and
-  2,046, next to the 1.1 range of 1,028 to 2,032, and the filter's widths
-  hold any reciprocal below 2,048.
-- The netlist change is the fan-in cone of the eleven driven reciprocal
-  registers, copied from the resynthesized patched netlist up to the
-  weight_sum_q registers, whose names match. The old cone's gates that feed
-  nothing else are swept.
+  exists around it.
+- Registers keep their names and widths. reciprocal[11] stays tied low.
+- edi_filter is unchanged. The reciprocal lies between 1,025 and 2,046, and
+  the filter's widths hold any reciprocal below 2,048.
 - The new table changes 6,820 of the 9,744 results of case random_a (12,844
   of 38,976 channels) by the model, so every case file is written again
-  from the patched model.
+  from the model.
 
-ECO flow
-~~~~~~~~
+Speed grade 2.0
+---------------
 
-The ECO stages start from the signed-off 1.1 tile (6_final) and save a
-database after each stage:
+Release 2.0 closes the release 1.2 function at 1.2 GHz for a faster part:
+core_clk 833.3 ps at SS, 0.63 V, 100 C, in func mode at both levels. The
+supply, corners, floorplan slot, outline, pins, port budgets in ps, clock
+tree targets in ps, latency in clocks, throughput per clock, IR shares and
+the SLVT cap are those of 1.x. Shift mode and cfg_clk do not change. At four
+samples per clock eight samplers upscale 3840 x 2160 (259,200 clocks) in
+216 us. Both levels are built again from synthesis, with the 1.2 reciprocal
+table in the RTL.
 
-- netlist: the fillers come out, the new cone goes in and the dead gates are
-  swept. Each new cell starts at the mean place of the cells that it
-  connects to and is legalized with a site of padding on each side, while
-  every start cell is locked. Repair then sizes and buffers the new cells
-  alone, on placement estimates, aiming 100 ps beyond the clock because the
-  wires take most of that back. A new cell whose pins lie under a clock
-  net's M2 wire is moved;
-- route: the nets of new cells are routed in a scratch copy of the layout in
-  which every clock net is special wiring. The router keeps sound wires and
-  moves signal neighbours where it must, but it cannot touch the held clock
-  wires. The clock nets then take back their own wiring, unchanged, and the
-  layout is checked for DRC and antennas and extracted as the finish
-  extracts it;
-- repair, twice: setup at SS and hold at FF (8 ps margin) on that
-  extraction, in new cells only, each followed by another route;
-- finish: the 1.1 finish and view scripts (fill, DEF, netlist, SPEF, GDS;
-  LEF and Liberty at SS, TT and FF, one session a corner).
+Budgets at 833.3 ps
+~~~~~~~~~~~~~~~~~~~
 
-Start cells keep their masters, places and orientations through every
-stage, which each stage checks, so no start cell is moved or resized.
+Every figure that follows the period is moved with it:
 
-The top keeps its 1.1 database. It takes the ECO tile's views as macros and
-its GDS is merged again with the ECO tile's. A fix at the top is made only if
-a report calls for one, as a script on the top's database.
+- the tile's hop budget (Port budgets above): 743 ps after uncertainty and
+  skew, so 371 ps inside each tile and 434 ps outside on every north and
+  south data pin, in the SDC and in the tile's sign-off configuration;
+- the top's insides: texel 435 ps, span 390 ps and result 340 ps, the fixed
+  outside budgets of the specification taken from 833.3 - 28 ps;
+- the top's scan ports in func mode keep 40% of their clock outside
+  (333.3 ps on core_clk, 1.6 ns on cfg_clk), and the configuration now
+  states that share rather than 370 ps, so the two agree at any period;
+- the crossing bound of the shift SDC, which is one core_clk period;
+- the design files' clocks, from which the sign-off command runs the
+  benches and the power workload, and our reset benches and power report
+  take the period from design.json.
 
-Keep lists
-~~~~~~~~~~
+Gap to close
+~~~~~~~~~~~~
 
-The sign-off configurations of the ECO (edi_tile_eco and edi_top_eco)
-compare each final layout with its 1.1 start.
+A register-to-register path on core_clk loses the whole 92.6 ps of the
+period change. The other endpoints lose less, because their outside share
+moves with them or stays:
 
 .. list-table::
    :header-rows: 1
 
-   * - level
-     - kept
-     - left out, and why
-   * - edi_tile
-     - ports, pins, pin_order, outline, placement (no start cell moved or
-       removed, except the swept cells of the old cone), clock_tree (its
-       cells, places and sinks)
-     - netlist and logic, because the ECO changes the function; base_layers,
-       because the new cells sit on the base layers; wiring layers, because
-       the changed nets are routed on M2 to M6 like the rest
-   * - edi_top
-     - ports, netlist, logic, placement, clock_tree, base_layers, pins,
-       pin_order, outline and every wiring layer (M1 to M9 and their vias),
-       unless a report calls for a fix
-     - nothing, unless a fix is made; its cells then stand under except with
-       the reason
+   * - endpoints
+     - loss at 833.3 ps
+     - release 1.2 slack at SS (r19)
+     - expected at 833.3 ps
+   * - tile, register to register on core_clk
+     - 92.6 ps
+     - +39.3 ps (1.1 layout), +11.7 ps (ECO path)
+     - -53.3 ps, -80.9 ps
+   * - tile ports (inside 418 to 371 ps)
+     - 46.6 ps
+     - not reported apart
+     - their 1.2 slack less 46.6 ps
+   * - top, core_clk paths, and ports with fixed outside budgets
+     - 92.6 ps
+     - +105.9 ps
+     - +13.3 ps
+   * - top scan ports in func (40% of the period outside)
+     - 55.6 ps
+     - not reported apart
+     - their 1.2 slack less 55.6 ps
+   * - cfg_clk endpoints
+     - none
+     - not reported apart
+     - their 1.2 slack
 
-ECO targets
-~~~~~~~~~~~
+The release 1.2 tile is not the baseline, because its clock-10 cone was
+placed around locked cells. Synthesis sizes the logic for the clock that the
+SDC gives it, so the gap was measured on a build of the folded RTL at
+833.3 ps, before any further change:
 
-Set before the first ECO run:
+.. list-table::
+   :header-rows: 1
 
-- flat exactness: 0 LSB over every divisor and value in the model, and
-  every bench run bit-exact to the patched model at both levels;
-- ECO extent at the tile: about 430 cells added (the 428 of the new cone and
-  a few repair buffers), about 170 removed (the old cone and its buffers),
-  none moved (start cells are locked), and about 450 nets rerouted (the new
-  cone's nets and the fourteen weight_sum_q outputs that it joins). The
-  goals are cells_moved at most 40 (0.2% of the 20,757 placed cells),
-  cells_resized 0 and nets_rerouted at most 1,100 (5% of the 22,277 nets);
-- at the top: no cell added, moved or resized (kept netlist and placement,
-  and goals of 0 on the three figures);
-- everything of 1.1 as it stands: the locked limits and outlines, the clock
-  window at SS, TT and FF, tile clock pin to flop and skew (compared before
-  and after the ECO), partner pins, Liberty within 10 ps, flat timing,
-  latency, throughput, IR drop, coverage and mutant bars, power at most 5.70
-  mW a tile and 96.0 mW for the block, tile cell area at most 3,260 um2, hold
-  buffers at most 600 (tile) and 1,000 (top).
+   * - stage (run r21, edi_tile)
+     - worst setup at SS
+   * - synthesis (estimate of the layout, aim 90% of the period)
+     - +85 ps
+   * - detailed placement, ideal clocks
+     - +28.8 ps
+   * - clock tree, placement estimates
+     - +7.9 ps
+   * - detailed routing
+     - +20.3 ps
+   * - sign-off, extracted
+     - +23.2 ps
+
+Vt plan and freeze rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+SLVT is about 15% faster than LVT at SS. It stays out of synthesis and is
+taken only where repair needs it, up to the 32% cap. In 1.0 the tile lost
+27 ps from placement to sign-off, so we freeze a build for sign-off once its
+placed WNS with the Vt plan in is at least 27 ps above zero, or name the
+stage that recovers the rest. The first build of the folded RTL passed that
+rule with LVT and RVT alone (+28.8 ps placed) and reached sign-off with
++23.2 ps, so no SLVT cell was needed and the RTL stayed as it was.
+
+Targets
+~~~~~~~
+
+- every locked limit at 833.3 ps, SIGNOFF PASS at both levels;
+- tile clock pin to flop at most 350 ps (plan 280) with skew at most 70 ps,
+  tile pins within 25 ps and top registers inside the tile flop window, as
+  in 1.x;
+- flat timing across the tile edges, Liberty within 10 ps of the routed
+  tile, partner pins, SLVT share, IR drop per level, hold buffers (tile
+  600, top 1,000), as in 1.x;
+- power at most 6.33 mW a tile and 106.7 mW for the block: the 1.1 goals
+  of 5.70 and 96.0 mW scaled by 925.9 / 833.3, the same energy for each
+  sample. Tile cell area at most 3,260 um2, as in 1.1.
