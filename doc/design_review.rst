@@ -464,7 +464,7 @@ reference model.
      - A build is frozen once its placed WNS with the Vt plan in is at
        least 27 ps above zero, or the plan names the stage that recovers the
        rest.
-     - placed and signed-off figures of run r21 (+28.8 ps placed, +23.2 ps
+     - placed and signed-off figures of run r21 (+24.8 ps placed, +23.2 ps
        at sign-off)
    * - 43
      - The period also stands in the shift SDC's crossing bound, the reset

@@ -11,7 +11,7 @@ from the first synthesis count and are locked.
 
 The README gives the sign-off state of the release and the run and commit
 behind every figure. Figures below without a run name come from the clean
-run r11.
+run r11 of release 1.0 at 925.9 ps.
 
 Clocks
 ------
@@ -293,55 +293,25 @@ Both pin-order files have the same columns, one row per signal pin.
      - for a tile pin on the north or south edge, the pin on the same track
        and layer at the other edge
 
-Release 1.2 views
+Release 2.0 views
 -----------------
 
-Release 1.2 changes the tile alone, by an ECO on the routed 1.1 tile, so
-that flat footprints return exactly (the reciprocal table grows from 64 to
-512 entries). ``make handoff-eco`` collects its views into build/eco/handoff
-with the same names and a manifest. For the chip team:
+Release 2.0 is the 1.2 GHz speed grade: both levels are built again from
+synthesis at 833.3 ps with release 1.2's function, so every view is new
+(run r21). For the chip team:
 
-- edi_tile.lef has 1.1's pins, shapes, outline and blockage. The pins stand
-  in another order in the file, because the ECO's layout went through DEF.
-- edi_tile.gds, .v, .spef and the three Liberty files are new. The netlist
-  keeps every register of 1.1 under its name, with 798 cells added and 131
-  removed inside the weights unit, and no cell of 1.1 moved or resized.
-- The block's database, DEF, netlist, SPEF and both SDC files equal 1.1's
-  byte for byte. Its GDS is merged again with the ECO tile's.
-- Pins, pin order, latency (22 clocks) and throughput are unchanged.
-
-Port timing of the tile models against 1.1, the largest change over every
-table point of the port arcs (run r18, scripts/liberty_delta.py; a minus on
-setup means an easier check):
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - input setup
-     - input hold
-     - clock to output
-   * - SS
-     - -3.9 to 0.0 ps
-     - 0.0 to +4.1 ps
-     - 0.0 to +4.3 ps
-   * - TT
-     - -2.6 to 0.0 ps
-     - 0.0 to +2.8 ps
-     - 0.0 to +3.1 ps, except one load column of col_out_cmd_data[21],
-       23 ps earlier
-   * - FF
-     - -1.7 to 0.0 ps
-     - 0.0 to +1.9 ps
-     - 0.0 to +4.3 ps, except one load column of res_out_data[3], 17 ps
-       later
-
-The two outliers are single load points of the characterized tables. At
-every port the models of both releases lie within 1.2 ps of the routed
-tile's own timing (check-tile, model_ss, model_tt and model_ff). The tile's
-internal worst setup at SS is now +11.7 ps on the reciprocal path, so the
-models' minimum period at SS rises by 27.5 ps to 914.2 ps, below the
-clock of 925.9 ps.
+- core_clk is 833.3 ps. The port budgets in ps, the clock root targets
+  (595 ps, 100 ps of skew), pins, pin order, outlines, latency (22 clocks)
+  and throughput (4 samples per clock) are those of 1.x.
+- The tile's pins keep their names, edges, layers and tracks. Its netlist
+  is a new synthesis, so instance and net names inside it differ from 1.2.
+- The tile models lie within 1.6 ps of the routed tile at every port (SS,
+  TT and FF). The block's SDC files state 833.3 ps in func mode; shift mode
+  is unchanged.
+- The top's registers sit 2.1 ps inside the early end of the tile flop
+  window at SS, and the block's hold at FF is +4.9 ps, so the clock root's
+  latency and skew at the block's clock pin should be held as they were for
+  1.x.
 
 Scan
 ----

@@ -1007,7 +1007,7 @@ SDC gives it, so the gap was measured on a build of the folded RTL at
    * - synthesis (estimate of the layout, aim 90% of the period)
      - +85 ps
    * - detailed placement, ideal clocks
-     - +28.8 ps
+     - +24.8 ps
    * - clock tree, placement estimates
      - +7.9 ps
    * - detailed routing
@@ -1018,13 +1018,19 @@ SDC gives it, so the gap was measured on a build of the folded RTL at
 Vt plan and freeze rule
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-SLVT is about 15% faster than LVT at SS. It stays out of synthesis and is
-taken only where repair needs it, up to the 32% cap. In 1.0 the tile lost
-27 ps from placement to sign-off, so we freeze a build for sign-off once its
-placed WNS with the Vt plan in is at least 27 ps above zero, or name the
-stage that recovers the rest. The first build of the folded RTL passed that
-rule with LVT and RVT alone (+28.8 ps placed) and reached sign-off with
-+23.2 ps, so no SLVT cell was needed and the RTL stayed as it was.
+SLVT is about 15% faster than LVT at SS. The plan keeps it out of synthesis
+and gives it to the repairs only if LVT and RVT cannot close, up to the 32%
+cap. In 1.0 the tile lost 27 ps from placement to sign-off, so we freeze a
+build for sign-off once its placed WNS with the Vt plan in is at least 27 ps
+above zero, or name the stage that recovers the rest.
+
+The first build of the folded RTL, with LVT and RVT alone, placed at
++24.8 ps, 2.2 ps short of that rule. The stage that recovers the rest is
+the setup repair after global routing: the clock tree stage read +7.9 ps on
+placement estimates, and detailed routing +20.3 ps. Since a whole tile build
+takes minutes here, we ran it through and judged it at sign-off, where it
+met the clock with +23.2 ps (a loss of 1.6 ps from placement). So no SLVT
+cell was needed, and the RTL stayed as it was.
 
 Targets
 ~~~~~~~

@@ -304,6 +304,57 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,054.0
+   * - r21
+     - f89c689
+     - edi_tile
+     - synthesis at 833.3 ps (release 2.0, the 1.2 table in the RTL)
+     - +85 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 2,586
+   * - r21
+     - f89c689
+     - edi_tile
+     - detailed placement
+     - +24.8
+     - 0
+     - -
+     - -
+     - -
+     - 3,011 (design)
+   * - r21
+     - f89c689
+     - edi_tile
+     - clock tree, hold repair
+     - +7.9
+     - 0
+     - +8.1
+     - -
+     - -
+     - 3,062 (design)
+   * - r21
+     - f89c689
+     - edi_tile
+     - detailed routing; sign-off (all checks but record)
+     - +20.3; +23.2
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 3,044.5
+   * - r21
+     - f89c689
+     - edi_top
+     - sign-off on the r21 tile (all checks but record and levels)
+     - +78.2
+     - 0
+     - +4.9 (FF)
+     - 0 (97 tracks over the adjusted capacity on 87 edges, all with
+       free tracks)
+     - 0
+     - 3,244.8
 
 Records:
 
@@ -336,5 +387,7 @@ Records:
 - r19_clean_signoff.rst: make signoff from a clean clone for release 1.2,
   and DRC on further draws of the ECO layouts
 - r20_release.rst: the release runs of 1.2
+- r21_respin.rst: release 2.0, the 1.2 function built from synthesis at
+  833.3 ps, its gap against 1.2 and its first make signoff
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
