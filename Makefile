@@ -283,7 +283,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # M3 and M4 show the strips and the channel, where the straps of M5 to M9
-# would cover the whole die.
-.PHONY: picture-top-routed
-picture-top-routed: $(TOP_DIR)/6_final.def
+# would cover the whole die. The routed top was built against the tile views
+# with opened pins, so the target calls make again with those views, as make
+# signoff does; with the placed views every top stage would run again.
+.PHONY: picture-top-routed picture-top-final
+picture-top-routed:
+	@$(MAKE) --no-print-directory picture-top-final TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+picture-top-final: $(TOP_DIR)/6_final.def
 	$(call run_picture,$(TOP_DIR)/6_final.def,$(TOP_TILE_VIEWS)/edi_tile.lef,M3 M4,600,$(TOP_DIR)/edi_top_final.png)
