@@ -220,7 +220,7 @@ Hand-off views
 
 ``make handoff`` collects the views into build/handoff, with manifest.csv
 giving the size in bytes and the SHA-256 of every file. The tile's views come
-from the routed tile, whose sign-off passed (run r11), and the block's from
+from the routed tile, whose sign-off passed (run r22), and the block's from
 the routed top.
 
 .. list-table::

@@ -355,6 +355,17 @@ A dash means that the stage did not produce the figure.
        free tracks)
      - 0
      - 3,244.8
+   * - r22
+     - 2e223bd
+     - both
+     - clean make signoff of release 2.0, SIGNOFF PASS at edi_tile and
+       edi_top, every own check passed; tile DRC on two further draws
+     - tile +23.2, top +78.2
+     - 0
+     - tile +5.8, top +4.9
+     - as r21
+     - 0
+     - 3,044.5
 
 Records:
 
@@ -389,5 +400,7 @@ Records:
 - r20_release.rst: the release runs of 1.2
 - r21_respin.rst: release 2.0, the 1.2 function built from synthesis at
   833.3 ps, its gap against 1.2 and its first make signoff
+- r22_clean_signoff.rst: make signoff from a clean clone for release 2.0,
+  and DRC on further draws of the tile
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.

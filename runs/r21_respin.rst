@@ -180,10 +180,9 @@ block's power rose by 9.0%, a little less than the 11.1% of the clock.
 
 The routed tile on M1 to M6.
 
-.. image:: r21_edi_top_final.png
-   :width: 300
-
-The routed top on M3 and M4.
+The picture of the top drawn after this run is void: it came from a
+rebuild of the top against the placed tile views (r22 gives the cause and
+the fix), and r22 has the picture of its top.
 
 Left open
 ---------
