@@ -402,5 +402,6 @@ Records:
   833.3 ps, its gap against 1.2 and its first make signoff
 - r22_clean_signoff.rst: make signoff from a clean clone for release 2.0,
   and DRC on further draws of the tile
+- r23_release.rst: the release runs of 2.0
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
