@@ -26,3 +26,21 @@ of r22, and the clone had no changed file afterwards (git status). The
 release's RTL, flow and scripts are those of commit 2e223bd; later commits
 change the picture target of the Makefile, which builds nothing, and the
 records.
+
+DRC on further draws of the top
+-------------------------------
+
+Beside the release runs, on the same build, the drc check ran alone with
+seeds 1 and 2 (``signoff run -j 2 signoff/edi_top.toml -D
+tile_views=build/edi_top/tile_views --only drc --seed N --out
+build/signoff/drc_top_sN``, about an hour each). Both passed with no marker
+in a judged rule (152,337 and 147,960 stock markers in 14 rules that stock
+blocks break too). With r22's draw, which the release run repeats, they
+covered 454 of the top's 1,080 windows (``make drc-windows-top``); the other
+626 were not checked.
+
+CI
+--
+
+``.ci/run`` from a clean clone of commit 0a6c750, with an empty HOME, took
+598 s and passed.
