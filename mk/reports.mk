@@ -56,3 +56,20 @@ drc-windows-tile:
 
 drc-windows-top:
 	$(GDS_PYTHON) scripts/drc_windows.py $(DRC_TOP_DIRS)
+
+# LIBERTY AGAINST AN EARLIER RELEASE
+# Each port arc of the tile's hand-off models against the same corner's model
+# of another release, read at one slew and load. LIBERTY_BEFORE names the
+# folder of the earlier models (edi_tile_ss.lib and so on).
+LIBERTY_SLEW_PS = 20
+LIBERTY_LOAD_FF = 4
+
+.PHONY: liberty-compare-tile
+liberty-compare-tile:
+	@test -n "$(LIBERTY_BEFORE)" || { echo "FAIL liberty_compare: set LIBERTY_BEFORE"; exit 1; }
+	@mkdir -p $(TILE_CHECK_DIR)
+	@for corner in $(TILE_CORNERS); do \
+	  python3 scripts/liberty_compare.py $(LIBERTY_BEFORE)/edi_tile_$$corner.lib $(HANDOFF_DIR)/edi_tile/edi_tile_$$corner.lib \
+	    --corner $$corner --slew $(LIBERTY_SLEW_PS) --load $(LIBERTY_LOAD_FF) \
+	    --out $(TILE_CHECK_DIR)/liberty_compare_$$corner.tsv || exit 1; \
+	done
