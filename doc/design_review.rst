@@ -9,8 +9,11 @@ that covers it. Rows 1 to 14 come from the first review and rows 15 to 19
 from the second, rows 20 to 23 from the review of the first full sign-off,
 rows 24 to 28 from the review of the power and area recovery after
 release 1.0, rows 29 to 38 from the reviews of the release 1.2 ECO (the
-first five before the plan was written, the rest on the plan), and rows 39
-to 45 from the review of the release 2.0 plan (1.2 GHz).
+first five before the plan was written, the rest on the plan), rows 39
+to 45 from the review of the release 2.0 plan (1.2 GHz), and rows 46 to 52
+from a review of the plan's Speed grade 2.0 section as written, which was
+made after the first build of 2.0 (r21) with the requirements, the locked
+limits and the plan alone.
 
 Tile bench runs are named by their case and row (for example case=workload
 row=0), and top bench runs by their test and case (for example test=workload
@@ -487,3 +490,60 @@ reference model.
      - minor
      - The plan's gap table states the loss for each kind of endpoint.
      - plan (Speed grade 2.0, Gap to close)
+   * - 46
+     - The tile's hop budget (434 ps outside, 10 ps minimum) and the top's
+       40% share for its func scan ports are in no locked limit, so the
+       plan's budgets seem held only by the SDC.
+     - minor
+     - None needed: the project's sign-off configuration of each level
+       states them as port entries, and its sdc check holds the SDC to
+       them. The plan names that configuration.
+     - sdc check of both levels, run r22
+   * - 47
+     - The hop's skew term adds 37 ps for two port registers that each lie
+       within 18 ps of their mean (36 ps), and setup counts that spread
+       although each tile times its own registers against the mean, while
+       hold counts only the driving register.
+     - minor
+     - The plan gives 36 ps and states that only the 25 ps between tile
+       pins is unseen, so 37 ps of the 62 ps are kept as margin. The hold
+       sum is right as it stands, because the receiving tile times its own
+       register.
+     - flat hop check at FF (every hop +17.7 ps or more) and flat boundary
+       setup at SS (+79.6 ps), run r21
+   * - 48
+     - The 10 ps minimum outside delay rests on the release 1.0 tile and
+       had 0.5 ps to spare, and 2.0 is a new synthesis.
+     - minor
+     - Measured again on the routed 1.1 and 2.0 tiles: 14.9 ps and 15.6 ps
+       remain, so 10 ps stands.
+     - run r24, and the flat hop check of run r21
+   * - 49
+     - With 11% more current the 1.x drops must have been at most 0.45% in
+       the tile and 1.35% at the top, and the plan gave neither.
+     - minor
+     - The plan gives 1.2's drops (tile 0.19%, top 1.16%) and the expected
+       0.21% and 1.29%.
+     - ir check of both levels (tile 0.26%, top 1.27%), run r21
+   * - 50
+     - The tile ports' loss of 46.6 ps disagrees with the insides of 418 and
+       371 ps (47 ps) and with half the period change (46.3 ps).
+     - minor
+     - None for the figure: the loss follows the outside delay of the SDC,
+       480 to 434 ps, so 92.6 - 46 = 46.6 ps. The gap table now names the
+       outside delays.
+     - plan (Speed grade 2.0, Gap to close)
+   * - 51
+     - The plan said shift mode does not change, yet the shift SDC's
+       crossing bound of one core_clk period moves, and the func SDC's
+       bounds were not named.
+     - minor
+     - The plan names the crossing bounds of both SDC files as following
+       the period.
+     - constrained check of both levels, run r22
+   * - 52
+     - The die given as 299.0 x 356.4 um is 106,563.6 um2, above the top's
+       outline goal of 106,563 um2.
+     - minor
+     - The plan gives the die's real width, 298.998 um (106,562.9 um2).
+     - goals check of edi_top, run r22

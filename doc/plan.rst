@@ -552,7 +552,7 @@ needs about 5,255 um2 of core. At about 4:1 the tile is 143.424 x 36.72 um
 The die follows from two columns of eight tiles. The plan's estimate was
 354 x 390 um (2 x 172 um + a 10 um centre channel, and 8 x 43 um + seven 4 um
 channels + a 10 um north strip + an 8 um south strip). From the synthesized
-tile it is 299.0 x 356.4 um:
+tile it is 298.998 x 356.4 um (106,562.9 um2):
 
 - width: two tiles with their halos and a 9.96 um centre channel, on the
   placement grid,
@@ -565,7 +565,7 @@ tile it is 299.0 x 356.4 um:
    * - item
      - plan
    * - die
-     - 299.0 x 356.4 um (estimate before synthesis 354 x 390 um)
+     - 298.998 x 356.4 um (estimate before synthesis 354 x 390 um)
    * - tile columns
      - west column rows 0 to 7, east column rows 8 to 15, tile 0 of each at
        the north. The west column is mirrored (MY) so both clock edges face
@@ -654,8 +654,10 @@ pin and one flop in the lower tile, so both tiles share one period:
 - the two inside shares plus the clock skew between the two flops must fit in
   833.3 - 28 = 805.3 ps,
 - the skew between the flops is at most 25 ps between tile clock pins plus
-  37 ps between two port registers, each of which arrives within 18 ps of its
-  tile's mean port-register arrival, so 62 ps,
+  36 ps between two port registers, each of which arrives within 18 ps of its
+  tile's mean port-register arrival, taken as 62 ps. Each tile's own timing
+  already sees its port registers against that mean, so only the 25 ps
+  between tile pins is unseen, and the other 37 ps are margin that we keep,
 - that leaves 743 ps, split equally: 371 ps inside each tile, so an outside
   delay of 434 ps on every north and south data pin (371 + 434 + 28 =
   833 ps),
@@ -936,7 +938,9 @@ Release 2.0 closes the release 1.2 function at 1.2 GHz for a faster part:
 core_clk 833.3 ps at SS, 0.63 V, 100 C, in func mode at both levels. The
 supply, corners, floorplan slot, outline, pins, port budgets in ps, clock
 tree targets in ps, latency in clocks, throughput per clock, IR shares and
-the SLVT cap are those of 1.x. Shift mode and cfg_clk do not change. At four
+the SLVT cap are those of 1.x. The shift clock and cfg_clk do not change,
+but every crossing bound of one core_clk period (in the func and shift SDC)
+follows the new period. At four
 samples per clock eight samplers upscale 3840 x 2160 (259,200 clocks) in
 216 us. Both levels are built again from synthesis, with the 1.2 reciprocal
 table in the RTL.
@@ -954,10 +958,27 @@ Every figure that follows the period is moved with it:
 - the top's scan ports in func mode keep 40% of their clock outside
   (333.3 ps on core_clk, 1.6 ns on cfg_clk), and the configuration now
   states that share rather than 370 ps, so the two agree at any period;
-- the crossing bound of the shift SDC, which is one core_clk period;
+- the crossing bounds of one core_clk period, in the func SDC and in the
+  shift SDC;
 - the design files' clocks, from which the sign-off command runs the
   benches and the power workload, and our reset benches and power report
   take the period from design.json.
+
+The terms of the hop that do not follow the period were measured again on
+the routed 1.1 tile that run r19 rebuilt, and on the 2.0 tile (r22), at FF
+with the 5% early derate (run r24):
+
+- the 62 ps of skew are the limits (25 ps between tile clock pins, twice
+  18 ps within a tile's port-register window), not a measurement, and stay.
+  The measured terms are far inside them (tile pins within 3.8 ps, port
+  registers within 15.0 ps of their mean at SS in r21);
+- the shortest clock-to-output of a data pin is 64.3 ps in 1.1
+  (col_out_cmd_data[23], behind a clock path of 127.6 ps) and 64.0 ps in
+  2.0 (res_out_data[62], behind 108.8 ps). Less 25 ps, 18 ps and 5% of the
+  clock path, that leaves 14.9 ps and 15.6 ps, so the 10 ps minimum outside
+  delay stands;
+- the window plan, which keeps the top's registers inside the tile flop
+  window at SS, TT and FF, is stated in ps and does not change.
 
 Gap to close
 ~~~~~~~~~~~~
@@ -977,7 +998,7 @@ moves with them or stays:
      - 92.6 ps
      - +39.3 ps (1.1 layout), +11.7 ps (ECO path)
      - -53.3 ps, -80.9 ps
-   * - tile ports (inside 418 to 371 ps)
+   * - tile ports (outside 480 to 434 ps)
      - 46.6 ps
      - not reported apart
      - their 1.2 slack less 46.6 ps
@@ -993,6 +1014,73 @@ moves with them or stays:
      - none
      - not reported apart
      - their 1.2 slack
+
+On the routed 1.1 tile (the r19 rebuild, sign-off parasitics at SS), 83
+endpoints fail by this rule in ten register groups. The top has none: its
+worst core_clk endpoint is +105.9 ps at 925.9 ps (u_span_seq.setup1_product,
+so +13.3 ps at 833.3 ps), no func scan port is within 150 ps, and cfg_clk
+loses nothing. The tile's groups, with the worst path of each, and what the
+2.0 build made of them (run r24 counts from the layouts of r19 and r22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, register group
+     - failing endpoints
+     - worst path in 1.1
+     - 1.1 slack, at 833.3 ps
+     - 2.0 placed, signed off
+   * - 0, u_chain.col_out_cmd_data (port)
+     - 2
+     - col_in_cmd_kind, the y-step adder
+     - +39.3, -7.3 ps
+     - +86.0, +23.2 ps
+   * - 3, u_gradient.gx_q and gy_q
+     - 11
+     - u_capture.luma to the gx sum
+     - +47.4, -45.2 ps
+     - +33.1, +41.6 ps
+   * - 3, u_weights.sum_floor_q and diff_floor_q
+     - 10
+     - u_capture.fx to the scaled sum
+     - +71.5, -21.1 ps
+     - +53.6, +40.2 ps
+   * - 6, u_weights.along_q
+     - 3
+     - u_gradient.direction to the stretch
+     - +77.4, -15.2 ps
+     - +70.3, +52.8 ps
+   * - 9, u_filter.group_q
+     - 47
+     - u_filter.channel_q to the pair sums
+     - +39.3, -53.3 ps
+     - +24.8, +29.6 ps
+   * - 9, u_weights.weight_sum_q
+     - 5
+     - u_weights.weights to the weight sum
+     - +42.7, -49.9 ps
+     - +85.8, +43.1 ps
+   * - 10, u_filter.accumulator_q
+     - 4
+     - u_filter.group_q to the accumulator
+     - +67.8, -24.8 ps
+     - +80.1, +56.6 ps
+   * - 10, u_weights.reciprocal
+     - counted on 2.0
+     - u_weights.weight_sum_q to the table
+     - ECO cone, not counted
+     - +28.8, +48.3 ps
+   * - 11, u_filter.lower_q
+     - 1
+     - u_weights.reciprocal to the lower product
+     - +84.4, -8.2 ps
+     - +104.1, +42.3 ps
+
+Every group was closed the same way: synthesis at 833.3 ps with LVT and
+RVT cells, sizing and the flow's repairs, with no SLVT cell and no RTL
+change. The worst 1.1 path of each register group is 22 to 25 cells deep
+(the port path 9), so it needed at most 2.4 ps a cell, which resizing and a
+shift from RVT to LVT gave.
 
 The release 1.2 tile is not the baseline, because its clock-10 cone was
 placed around locked cells. Synthesis sizes the logic for the clock that the
@@ -1024,6 +1112,19 @@ cap. In 1.0 the tile lost 27 ps from placement to sign-off, so we freeze a
 build for sign-off once its placed WNS with the Vt plan in is at least 27 ps
 above zero, or name the stage that recovers the rest.
 
+Had LVT and RVT not closed, the fix was SLVT on the failing paths alone.
+The worst paths of the 83 failing endpoints of 1.1 hold 630 cells (423 LVT,
+207 RVT), about 3% of the tile's cells against the 32% cap. A path of 22
+cells at about 30 ps each gains about 100 ps in SLVT, enough for the worst
+group (-53.3 ps). The flow would assign them by a scripted swap after
+placement and again after routing, by slack, rather than by the synthesis
+library order, which puts SLVT into flops and clock buffers too. An SLVT
+NAND2xp5 leaks about 10 times its LVT cell at TT (about 6 against 0.6 nW),
+so 630 cells add about 4 uW to the tile, under 0.1% of its power goal.
+Their cost in hold at FF is 15% of their own delay on any short path
+through them, which the hold repair would meet; we did not measure it,
+because no cell was swapped.
+
 The first build of the folded RTL, with LVT and RVT alone, placed at
 +24.8 ps, 2.2 ps short of that rule. The stage that recovers the rest is
 the setup repair after global routing: the clock tree stage read +7.9 ps on
@@ -1031,6 +1132,29 @@ placement estimates, and detailed routing +20.3 ps. Since a whole tile build
 takes minutes here, we ran it through and judged it at sign-off, where it
 met the clock with +23.2 ps (a loss of 1.6 ps from placement). So no SLVT
 cell was needed, and the RTL stayed as it was.
+
+Hold, clock tree, IR drop and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shorter clock asks for faster logic, which also shortens hold paths.
+We kept the 1.x hold repair and its cells, and counted the buffers against
+their goals (600 in the tile, 1,000 at the top). The clock trees keep their
+ps targets and window plan, and are measured again at sign-off. Current
+rises by about 11% with the clock, so the top's static drop of 1.16% in
+1.2 would reach about 1.29% of its 1.5% share, and the tile's 0.19% about
+0.21% of its 0.5%. Measured in r21:
+
+- hold buffers: tile 183, top 425 (1.2: 424 and 455), hold at FF +5.8 ps
+  in the tile and +4.9 ps at the top;
+- clock: tile pin to flop 231.7 ps, skew 27.4 ps at SS; block root to flop
+  464.7 ps, skew 31.0 ps; the top's registers 2.1 ps inside the early end
+  of the tile flop window at SS;
+- IR drop: tile 0.24% and 0.26%, top 1.14% and 1.27% (VDD, VSS);
+- power at TT: tile 5.955 mW, block 100.306 mW.
+
+This section was completed after the first build (r21), and its gap count
+by register group (r24) after the release runs (r23). Only the budgets
+were set before r21, in the fold.
 
 Targets
 ~~~~~~~
