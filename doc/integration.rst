@@ -312,6 +312,42 @@ synthesis at 833.3 ps with release 1.2's function, so every view is new
   window at SS, and the block's hold at FF is +4.9 ps, so the clock root's
   latency and skew at the block's clock pin should be held as they were for
   1.x.
+- Power at TT on the locked workloads is 100.306 mW for the block (1.2:
+  92.007 mW) and 5.955 mW a tile (5.461 mW). Static IR drop is 1.14% on
+  VDD and 1.27% on VSS at the block, 0.24% and 0.26% in the tile. No cell is
+  SLVT at either level.
+
+The tile's port arcs against 1.2's models, read at 20 ps of transition and
+4 fF of load (run r24, ``make liberty-compare-tile``), change by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - setup
+     - -35.9 to +76.9 ps
+     - -23.7 to +56.9 ps
+     - -16.2 to +45.7 ps
+   * - hold
+     - -55.2 to +15.5 ps
+     - -41.3 to +2.8 ps
+     - -32.3 to -2.3 ps
+   * - clock to output
+     - -81.9 to +18.9 ps
+     - -53.9 to +4.0 ps
+     - -44.4 to +1.6 ps
+   * - minimum period
+     - 914.2 to 803.8 ps
+     - -74.1 ps
+     - -52.5 ps
+
+The largest setup increase is on col_in_cmd_data, whose inside share is
+now 371 ps. The clock tree path of the models is 22 to 33 ps shorter at SS,
+which moves most outputs earlier. The block signed off at every corner with
+these models (r22).
 
 Scan
 ----

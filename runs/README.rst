@@ -403,5 +403,8 @@ Records:
 - r22_clean_signoff.rst: make signoff from a clean clone for release 2.0,
   and DRC on further draws of the tile
 - r23_release.rst: the release runs of 2.0
+- r24_gap_and_views.rst: the 1.1 gap at 833.3 ps by register group, the
+  hop terms at FF, the 2.0 tile models against 1.2's, and DRC on two more
+  draws of the top
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
