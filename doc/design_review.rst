@@ -10,10 +10,14 @@ from the second, rows 20 to 23 from the review of the first full sign-off,
 rows 24 to 28 from the review of the power and area recovery after
 release 1.0, rows 29 to 38 from the reviews of the release 1.2 ECO (the
 first five before the plan was written, the rest on the plan), rows 39
-to 45 from the review of the release 2.0 plan (1.2 GHz), and rows 46 to 52
+to 45 from the review of the release 2.0 plan (1.2 GHz), rows 46 to 52
 from a review of the plan's Speed grade 2.0 section as written, which was
 made after the first build of 2.0 (r21) with the requirements, the locked
-limits and the plan alone.
+limits and the plan alone, and rows 53 and on from the reviews of the
+release 2.1 plan (spare cells and decap): rows 53 to 56 from the review of
+the first draft, before the plan was written, and the rest from a review of
+the plan's Release 2.1 section as written, made before the first routed
+build of 2.1.
 
 Tile bench runs are named by their case and row (for example case=workload
 row=0), and top bench runs by their test and case (for example test=workload
@@ -547,3 +551,42 @@ reference model.
      - minor
      - The plan gives the die's real width, 298.998 um (106,562.9 um2).
      - goals check of edi_top, run r22
+   * - 53
+     - The first draft asked for [[allow]] entries for the spares' constant
+       outputs. Tied spares give the structure check nothing to report, and
+       an [[allow]] name that matches nothing fails that check.
+     - serious
+     - No entry unless a run reports one. An open spare input would show as
+       an undriven net.
+     - structure check of the first 2.1 build at both levels
+   * - 54
+     - Every spare-flop choice that the draft left open broke a rule or a
+       check. Stitched with its clock and enable tied, a spare cuts its chain
+       (scan-tile fails). Kept out of the stitch, it fails the floorplan
+       check's chain count (4,277 + N cells with an SI pin against 4,277
+       chained).
+     - serious
+     - Spare flops are sinks of their domain's tree, with D, SI and SE tied
+       and QN open, outside the chains. The stitcher, the leaf reordering
+       and the chain count leave spare_ cells out.
+     - scan-tile, scan-top and the floorplan check in CI
+   * - 55
+     - A fix through a spare 20 um away costs about 60 ps at SS (about 40 um
+       of added wire on an x1 driver and a small spare), so the tile's adder
+       tree (+29.6 ps in 2.0) would end near -30 ps, which a metal-only ECO
+       can't resize back. A uniform 10 um rule needs about 3.2% of the area.
+     - serious
+     - The plan gives the cost at each distance it uses, puts gate clusters
+       at half the column pitch over the low-slack cones and names the
+       register groups that can't take a metal fix.
+     - spare check's distance figures, and the plan's tables (Release 2.1,
+       Spread and distance)
+   * - 56
+     - The top's register bank is on cfg_clk, so a new register bit needs a
+       cfg_clk flop, and moving a spare flop off a core_clk leaf later
+       shifts that leaf's registers by about 3 ps against the 2.1 ps window
+       margin.
+     - serious
+     - Spare flops of both domains at the top (cfg_clk in the bank clusters
+       beside the register bank), each on its own tree from the first build.
+     - the top's clock window check and the spare check

@@ -1169,3 +1169,361 @@ Targets
 - power at most 6.33 mW a tile and 106.7 mW for the block: the 1.1 goals
   of 5.70 and 96.0 mW scaled by 925.9 / 833.3, the same energy for each
   sample. Tile cell area at most 3,260 um2, as in 1.1.
+
+Release 2.1: spare cells and decap
+----------------------------------
+
+Release 2.1 is release 2.0 built again with spare cells and decap in the
+base layers of both levels, so that a later fix can be made in metal alone.
+The RTL, function, clocks, outlines, pins, port budgets, clock tree targets,
+latency and throughput are those of 2.0 (commit 2e223bd). The next change is
+expected to be a metal-only functional ECO on the routed 2.1 database, judged
+by the sign-off command's frozen check with the base layers kept (the same
+cells in the same places, fill too). Every cell that such an ECO may need
+must therefore stand in the 2.1 base already, tied off and near the logic.
+The ECO's function is not known, so the mix and spread below follow the
+design's own netlist and the usual kinds of metal fix, not a guess at the
+fix.
+
+We wrote this section after one trial placement of the tile with the
+spares in (its figures are marked r27 below), before any routed build of
+2.1.
+
+Spare mix
+~~~~~~~~~
+
+A metal fix makes one of a few kinds of change: an inverted or swapped
+condition, a gate or two of control logic, an added register bit with its
+select, a select for a disable bit, or a setup or hold repair. The mix gives
+each kind its cells, in the functions and drives that the routed 2.0
+netlists use most (cells of 6_final.v, run r22):
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - 2.0 use, tile / top
+     - fix that takes it
+   * - inverter, two drives
+     - INVx1_L, INVx4_L
+     - 3,953 / 1,647 (the tile's most used gate)
+     - inverted condition; INVx4 to drive a long or loaded net
+   * - buffer, two drives
+     - BUFx2_L, BUFx4_L
+     - 1,254 / 3,093
+     - setup repair by splitting a load or a long net
+   * - NAND2, NOR2
+     - NAND2xp5_L, NOR2xp33_L
+     - 1,195 / 236 and 954 / 370
+     - a gate of control logic, a qualified enable
+   * - AND2, OR2
+     - AND2x2_L, OR2x2_L
+     - 170 / 27 and 214 / 65
+     - a disable bit (AND with the enable) or a force bit (OR)
+   * - AOI21, OAI21
+     - AOI21xp5_L, OAI21xp5_L
+     - 612 / 140 and 972 / 105
+     - a gate and a qualifier in one stage
+   * - AOI22, OAI22
+     - AOI22xp5_L, OAI22xp5_L
+     - 584 / 79 and 1,607 / 2,446 (the most used complex gate at both
+       levels, synthesis's mux)
+     - a select between two values, for a new register bit or a swapped
+       condition
+   * - XOR2, XNOR2
+     - XOR2xp5_L, XNOR2xp5_L
+     - 500 / 35 and 795 / 92
+     - a condition inverted under control, a sum bit
+   * - scan flop
+     - SDFHx1_R
+     - 4,277 / 6,290 flops, all SDFH, 3,558 / 5,972 of them SDFHx1_R
+     - an added register bit
+   * - hold delay
+     - HB1xp67_R
+     - 274 / 416 hold cells, HB1 the shortest
+     - a hold repair
+   * - clock gate
+     - ICGx1_R
+     - 26 / 44, all ICGx1_R
+     - a new gated enable
+   * - tie
+     - TIELOx1_R
+     - 0 / 135
+     - one for each cluster, for the inputs of its spares
+
+The logic spares are LVT because most cells on critical paths are, and a
+fix through a spare is slower than the logic it replaces. Each full cluster
+holds one cell of every type, so each type gets the same share: a fix of one
+kind rarely needs two of a type in one place, and a fix of two needs the
+next cluster, which the spread keeps near. Gate clusters (below) hold the
+gates, inverters, buffers and the hold cell, without the flop and the clock
+gate, because they serve setup and logic fixes in the cones with the least
+slack, where a new register is no more likely than anywhere else.
+
+Size
+~~~~
+
+Cluster widths come from the cells' LEF sizes: a full cluster is 7.236 um of
+row (1.954 um2) in 18 cells, a gate cluster 4.914 um (1.327 um2) in 16 and a
+top bank cluster, a full one with a cfg_clk flop, 8.586 um (2.318 um2) in 19.
+Logic cell area is the sign-off figure of 2.0 (r21).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells
+     - spare area
+     - share of 2.0 logic cell area
+   * - tile
+     - 27 full, 12 gate
+     - 678
+     - 68.7 um2
+     - 2.26% of 3,044.5 um2
+   * - top's own cells
+     - 41 full, 6 bank
+     - 852
+     - 94.0 um2
+     - 2.90% of 3,244.8 um2
+   * - block
+     - 16 tiles and the top
+     - 11,700
+     - 1,192.7 um2
+     - 2.30% of 51,956.8 um2
+
+The top's share is the larger because its logic lies in three regions apart
+(the north and south strips and the centre channel), each with clusters of
+its own, and the scan ports' buffers spread both strips over the die's
+width. It is within 0.1 point of the 3% cap, so the share is measured again
+on the 2.1 build. Tile cell area with spares is expected near 3,113 um2, under the
+3,260 um2 goal.
+
+Spread and distance
+~~~~~~~~~~~~~~~~~~~
+
+Clusters sit on a grid of columns and bands, each cluster on two adjacent
+rows around its anchor, so a cluster is about 4 um wide and 0.54 um high.
+The rule is the routed (Manhattan) distance from a logic cell's centre to
+the nearest spare of each type, measured by our spare check on the placed
+and routed layouts.
+
+- Tile: full clusters in nine columns 16 um apart (x = 8 to 136 um) and
+  three bands of rows 12.2 um apart (y = 6.1, 18.4 and 30.6 um), so every
+  cell is at most 8 + 6.2 um from a cluster centre and 2 um more from the
+  farthest cell of the cluster: 16 um for every type. Gate clusters halve the
+  column pitch over the two places where the 2.0 cones with the least slack
+  lie (fan-in cones of the register groups, from the r22 layout): the
+  gradient sums at x = 10 to 18 um (a column at x = 16) and the filter adder
+  tree, weight sum and reciprocal at x = 78 to 114 um (columns at x = 80, 96
+  and 112). There the gates, buffers and hold cell are within 12 um.
+- Top: the north strip's 19.2 um of full rows (y = 336.96 to 356.13 um)
+  take two bands (y = 341.8 and 351.3 um) of twelve columns 24 um apart
+  (x = 18 to 282 um). In 2.0 its logic spans x = 40 to 260 um and the scan
+  ports' buffers reach x = 10 and 289 um. A cell is then at most 12 + 4.8 um
+  from a cluster centre, and 2 um more from the farthest cell of the cluster.
+  The south strip (rows y = 0.27 to 8.64 um) takes one band (y = 4.3 um) of
+  eleven columns 26 um apart (x = 16 to 276 um): 13 + 4.3 + 2 um at most.
+  The centre channel (7.8 um of rows between the tile halos, x = 145.6 to
+  153.4 um) holds the clock trunk taps, one credit stage and, in 2.0, a spill
+  of distributor registers at its north end; it takes a cluster every 26 um
+  (y = 22 to 308 um), so 13 + 3.9 + 2 um at most, and its north end is
+  covered by the north strip's lower band. Every top cell is then within
+  20 um.
+
+Clusters keep off the M5 straps (0.1 um clear of each, because the rail vias
+stand on M2 to M4 under them) and off the pin edges: the tile's bands are
+6 um or more inside its north and south edges, and the top's clusters lie
+in rows that stop at the tile halos.
+
+A fix through a spare adds about twice the distance in wire, out and back.
+After the review of this plan (its row on the 20 um case) we price it at
+about 18 ps for the spare gate and 1.05 ps for each um of added wire on an
+x1 driver at SS, so 18 + 2.1 d ps at distance d:
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - where the plan uses it
+     - setup cost at SS
+   * - 8 um
+     - nearest gate cluster over the adder tree
+     - about 35 ps
+   * - 12 um
+     - gates over the low-slack cones of the tile
+     - about 43 ps
+   * - 16 um
+     - every type in the tile
+     - about 52 ps
+   * - 20 um
+     - every type at the top
+     - about 60 ps
+
+The tile's worst register groups at SS in 2.0 (r21) and the nearest distance
+at which a spare can serve them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register group
+     - 2.0 slack
+     - spare distance
+     - metal fix through a spare
+   * - u_chain.col_out_cmd_data (port path)
+     - +24.0 ps
+     - 12 um
+     - cannot take one
+   * - u_filter.group_q (adder tree)
+     - +29.6 ps
+     - 8 to 12 um
+     - cannot take one
+   * - u_filter.upper_q, lower_q
+     - +38.2, +42.3 ps
+     - 12 um
+     - cannot take one
+   * - u_gradient.gy_q, gx_q
+     - +41.6, +47.5 ps
+     - 12 um
+     - gy_q cannot, gx_q can
+   * - u_weights.weight_sum_q
+     - +43.1 ps
+     - 12 um
+     - at the limit
+   * - u_weights.index_q
+     - +44.7 ps
+     - 12 to 16 um
+     - only in its west half
+   * - u_weights.reciprocal, u_filter.accumulator_q
+     - +48.3, +56.6 ps
+     - 12 um
+     - can
+
+A fix in a group that cannot take one needs a new base layer. The top's
+worst path has +78.2 ps, so every top register group can take a fix at
+20 um. The figures of the 2.1 build replace these in the run record.
+
+Spare flops
+~~~~~~~~~~~
+
+Each full cluster holds a core_clk spare flop, and each top bank cluster
+a cfg_clk one as well: six of them, in the north strip's clusters at
+x = 138 to 210 um beside the register bank (u_cfg, x = 168 to 180 um), since a
+new register bit takes a bank flop and its core copy. Every spare flop is a
+sink of its domain's tree from the first build: its clock pin is on the
+clock net before the tree is built, so the tree builder balances it with the
+rest, and no metal ECO adds or removes a sink. At the top the early end of
+the tile flop window has 2.1 ps to spare at SS in 2.0, and about 1 fF put on
+or taken off a leaf later moves that leaf's other registers by about 3 ps.
+
+D, SI and SE are on the cluster's tie net and QN is open, so a spare flop
+never shifts. It stays out of the chains: the stitcher, the leaf reordering
+and the floorplan check's chain count leave spare_ cells out. No spare flop
+is dont_touch, because the tree builder stops on a dont_touch sink; the
+other spares and their tie nets are.
+
+Their cost, estimated before the build:
+
+- sinks: 27 more in a tile (0.6% of 4,277), 47 core_clk and 6 cfg_clk more
+  at the top;
+- clock power: about 0.4 uW a flop at TT (the clock pin's share of 2.0's
+  register power, 2.39 mW over 4,277 flops less data activity), about
+  11 uW a tile and 0.2 mW for the block, against the 6.4 mW of headroom to
+  the block goal;
+- skew and the window: the tree is built with the spares, so the tile's
+  skew and the top's window margins are judged as in 2.0 on the 2.1 build;
+- fault coverage: each spare's pins are stuck-at sites that no pattern can
+  test (inputs tied, outputs open). They are about 3% of a tile's sites.
+  We run no ATPG, so the figure is an estimate from the cell and pin counts.
+
+The spare clock gate has its clock pin on the tie net as well. On a leaf it
+would be a gated branch with nothing under it, which the tree builder
+balances badly, and a fix that uses it must rewire its registers' clock pins
+anyway.
+
+Connections and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every data, scan and enable input of a spare goes to the TIELOx1 of its own
+cluster, through the cluster's own tie net (spare_cNN_tie), so no gate
+floats and no input is wired to a rail. Every output is open. Instances are
+named spare_cNN_type, with the tie cell spare_cNN_tie, so that a later
+frozen check's exception and our own check can name them.
+
+The floorplan stage places the clusters FIXED on planned legal sites after
+the pins and before global placement, which then places the logic around
+them. Placing them after global placement would push placed logic aside in
+legalization, most of all in the dense cones that the gate clusters serve.
+A cluster's anchor moves along its rows, up to 6 um, to the nearest free
+span clear of taps, straps and the top's fixed credit stages. The stage
+writes the planned site and master of every spare into a record
+(spares.csv), which our check compares with each later layout. No tree,
+repair or legalization step moves, resizes or removes a FIXED or dont_touch
+cell. The trial placement of the tile (r27) gave +31.9 ps at detailed
+placement, against +24.8 ps for 2.0.
+
+Decap
+~~~~~
+
+The kit's DECAP cells (DECAPx1 to x10, LEF only) are placed in the free
+sites of every row in the detailed routing stage, before the router runs, so
+that it routes around their M1. Each gap between cells keeps a reserve at
+its east end for cells that repair adds after routing: 0.54 um in the tile
+(a BUFx4 or two hold cells) and 1.08 um at the top, where the clock balance
+stage adds delay buffers and resizes leaves after routing. Gaps narrower
+than the reserve and one decap get none, and fillers take what is left at
+the finish. We expect about half of the free sites to take decap. More
+decap would leave no room for repair after routing; less serves no purpose,
+since the reserve is already kept.
+
+Decap has no Liberty view, so it adds nothing to the power or IR figures.
+The final netlist leaves it out with the fillers and taps, so the scan
+simulation, the hand-off netlist and the power workload never see it. The
+GDS holds it from the kit's layouts, and DRC and LVS judge it with the rest
+of the layout. The sign-off command counts no decap in its cell area.
+
+Sign-off
+~~~~~~~~
+
+- Structure: tied spares need no entry (the sign-off command's closing
+  notes), and an [[allow]] name that matches nothing fails, so we add one
+  only for what a run reports. An open spare input would show as an
+  undriven net.
+- Equivalence: a spare flop has no counterpart in the RTL and drives
+  nothing, so it is unobservable. The placed tile netlist with its 27 spare
+  flops was proved equal to the RTL with registers free (r27). The sign-off
+  command's equiv and rtl checks judge the final netlists.
+- Power: spare leakage at TT is in the sign-off figure (the spares have
+  Liberty views), decap is not.
+- Clock tree, scan and crossings: spare flops count as sinks in the tree
+  checks; they are in no chain; a cfg_clk spare's data input is a constant,
+  so it makes no crossing.
+- LVS and DRC: the first build shows what they make of decap and of the tie
+  nets.
+
+Own checks
+~~~~~~~~~~
+
+A spare check reads the placed and the routed layout of each level against
+the record and the settings: spares by type and region, every data, scan
+and enable input on its cluster's tie net, every spare flop's clock on its
+domain's tree, every output open, every spare FIXED at its planned site and
+of its planned master, none in a chain, the largest distance from a logic
+cell to each type, and the decap count and area. It runs in CI's floorplan
+check at placement and in ``make signoff`` on the routed layouts. The
+hand-off gains a spare-cell map of both levels.
+
+Targets of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- every target of release 2.0, unchanged;
+- power at TT within 2.0's goals (tile 6.33 mW, block 106.7 mW) with spares
+  and decap in; tile cell area with spares at most 3,260 um2; hold buffers
+  at most 600 in the tile and 1,000 at the top;
+- spares 1.5% to 3% of each level's logic cell area, every logic cell
+  within the plan's distance of every spare type (tile 16 um, top 20 um),
+  every input tied and every flop on its domain's tree, every output open,
+  every spare FIXED where the plan puts it, spare flops of both domains at
+  the top, and the map in the hand-off;
+- ``make`` rebuilds the routed 2.1 databases byte for byte from the commit.
