@@ -172,10 +172,25 @@ proc extract_routed {name} {
     read_spef $::results/$name.spef
 }
 
+# every decap master of the loaded kit, whatever its threshold implant
+proc decap_names {} {
+    set names {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[string match DECAP* [$master getName]]} {
+                lappend names [$master getName]
+            }
+        }
+    }
+    return $names
+}
+
 # FINISH
 # Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires above them. Each gap takes the filler of its
-# neighbours' threshold implant.
+# spacing to the wires above them. Decap stands in the free sites from before
+# detailed routing. Each gap takes the filler of its neighbours' threshold
+# implant. Decap has no Liberty view, so the netlist leaves it out with the
+# fillers and taps.
 proc finish_layout {} {
     set fillers [concat {*}[lmap vt $::env(FLOW_VT) {
         set tag [string range $vt 0 end-2]
@@ -189,7 +204,7 @@ proc finish_layout {} {
     drt::check_drc -output_file $::results/6_final_drc.rpt
 
     save_stage 6_final
-    write_verilog -remove_cells [concat $::tap_cell $fillers] $::results/6_final.v
+    write_verilog -remove_cells [concat $::tap_cell $fillers [decap_names]] $::results/6_final.v
     write_sdc $::results/6_final.sdc
 }
 

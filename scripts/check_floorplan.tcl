@@ -392,9 +392,11 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
 set scan_flops 0
 set plain_flops {}
+# Spare flops stand outside the chains with their scan inputs tied.
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master findMTerm SI] eq "NULL"} {
         lappend plain_flops [$inst getName]
     } else {

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 source flow/pins.tcl
+source flow/spares.tcl
 source flow/edi_tile/settings.tcl
 
 read_verilog $::env(FLOW_NETLIST)
@@ -110,5 +111,11 @@ foreach name $inner_pins offset [list 0 $inner_pin_step [expr {-$inner_pin_step}
         -location [list [expr {$pin_length / 2}] $y]
 }
 check_pins_placed
+
+# SPARE CELLS
+# The clusters stand on their planned sites before global placement, which
+# places the logic around them.
+insert_spares $results/spares.csv
+check_supplies
 
 save_stage 1_floorplan

@@ -5,8 +5,9 @@ source flow/edi_tile/settings.tcl
 load_stage 2_1_global_place
 
 # SCAN STITCH
+# Spare flops stay out of the chains, with their scan inputs tied.
 set flops [lmap inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
     set inst
 }]
 set chains {}

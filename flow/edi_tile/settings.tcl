@@ -65,3 +65,52 @@ set clock_tree_skew 30
 # a block 4 to 6 ps worse than the block alone.
 set hold_margin 8
 set hold_buffer_percent 20
+
+# SPARE CELLS
+# Full clusters hold one of every spare type on a grid of nine columns and
+# three bands. Gate clusters, without the flop and the clock gate, halve the
+# column pitch over the gradient sums and over the filter adder tree, weight
+# sum and reciprocal, the cones with the least setup slack. The logic spares
+# are LVT like most cells on critical paths. The flop is the design's own
+# scan flop, and the hold cell is the one hold repair uses most.
+set spare_masters {
+    flop       SDFHx1_ASAP7_75t_R
+    flop_cfg   SDFHx1_ASAP7_75t_R
+    inv_small  INVx1_ASAP7_75t_L
+    inv_large  INVx4_ASAP7_75t_L
+    buf_small  BUFx2_ASAP7_75t_L
+    buf_large  BUFx4_ASAP7_75t_L
+    nand2      NAND2xp5_ASAP7_75t_L
+    nor2       NOR2xp33_ASAP7_75t_L
+    and2       AND2x2_ASAP7_75t_L
+    or2        OR2x2_ASAP7_75t_L
+    clock_gate ICGx1_ASAP7_75t_R
+    aoi21      AOI21xp5_ASAP7_75t_L
+    oai21      OAI21xp5_ASAP7_75t_L
+    aoi22      AOI22xp5_ASAP7_75t_L
+    oai22      OAI22xp5_ASAP7_75t_L
+    xor2       XOR2xp5_ASAP7_75t_L
+    xnor2      XNOR2xp5_ASAP7_75t_L
+    hold       HB1xp67_ASAP7_75t_R
+}
+set spare_kinds {
+    full {flop inv_small inv_large buf_small buf_large nand2 nor2 and2 or2 clock_gate aoi21 oai21 aoi22 oai22 xor2 xnor2 hold}
+    gate {inv_small inv_large buf_small buf_large nand2 nor2 and2 or2 aoi21 oai21 aoi22 oai22 xor2 xnor2 hold}
+}
+set spare_clocks {flop core_clk}
+set spare_grid {
+    full {8 24 40 56 72 88 104 120 136} {6.1 18.4 30.6}
+    gate {16 80 96 112} {6.1 18.4 30.6}
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_tie_pin L
+set spare_strap_layer M5
+set spare_strap_margin 0.1
+set spare_reach 6.0
+set spare_distance_limit 16.0
+
+# DECAP
+# Each gap between cells keeps 0.54 um, a BUFx4 or two hold cells, for
+# repair after routing.
+set decap_masters {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+set decap_reserve 0.54

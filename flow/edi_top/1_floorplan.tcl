@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/scan.tcl
 source flow/pins.tcl
+source flow/spares.tcl
 source flow/edi_tile/settings.tcl
 source flow/edi_top/settings.tcl
 
@@ -351,6 +352,8 @@ place_in_order $north_order north
 place_in_order $south_order south
 check_pins_placed
 
+# SPARE CELLS
+insert_spares $results/spares.csv
 check_supplies
 
 save_stage 1_floorplan

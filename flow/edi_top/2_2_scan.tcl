@@ -8,10 +8,15 @@ load_stage 2_1_global_place
 # SCAN STITCH
 # The tile chains pass through the tiles as the RTL connects them. The top's
 # own flops form two core_clk chains, west and east, and one cfg_clk chain.
-set cfg_flops [lmap cell [all_registers -clock cfg_clk -cells] { sta::sta_to_db_inst $cell }]
+# Spare flops stay out of the chains, with their scan inputs tied.
+set cfg_flops [lmap cell [all_registers -clock cfg_clk -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match spare_* [$inst getName]]} continue
+    set inst
+}]
 set core_flops {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] findMTerm SI] eq "NULL" || $inst in $cfg_flops} continue
+    if {[[$inst getMaster] findMTerm SI] eq "NULL" || $inst in $cfg_flops || [string match spare_* [$inst getName]]} continue
     lappend core_flops $inst
 }
 set core_pairs [lmap k $core_chains { list "$scan_in_port\[$k\]" "$scan_out_port\[$k\]" }]

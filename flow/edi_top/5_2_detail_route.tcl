@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/spares.tcl
 source flow/edi_tile/settings.tcl
 source flow/edi_top/settings.tcl
 
@@ -41,6 +42,10 @@ foreach net [$block getNets] {
 }
 puts "tile hops: $straight straight wires on $edge_pin_layer"
 
+# DECAP
+insert_decap $decap_masters $decap_reserve
+check_placement -verbose
+
 # DETAILED ROUTE
 route_in_detail $results/5_route_drc.rpt
 check_antennas -report_file $results/5_route_antenna.rpt
@@ -50,7 +55,7 @@ run_hook wiring
 # The netlist and parasitics of the routed top give the tile flop window,
 # from flat timing, for the clock balance that follows.
 extract_routed 5_route
-write_verilog -remove_cells $tap_cell $results/5_route.v
+write_verilog -remove_cells [concat $tap_cell [decap_names]] $results/5_route.v
 report_stage_timing {slow fast} 1
 
 save_stage 5_route

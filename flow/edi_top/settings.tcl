@@ -120,3 +120,23 @@ set hold_buffer_percent 40
 
 # ROUTING
 set routing_adjustment 0.25
+
+# SPARE CELLS
+# The tile's spare types, with a cfg_clk flop added in the bank clusters
+# beside the register bank, since a new register bit takes a bank flop and
+# its core copy. The north strip's rows take two bands, the south strip's
+# one, and both span the die because the scan ports' buffers do. The centre
+# channel takes a cluster every 26 um.
+set spare_kinds [dict replace $spare_kinds bank \
+    [linsert [dict get $spare_kinds full] 1 flop_cfg]]
+set spare_clocks {flop core_clk flop_cfg cfg_clk}
+set spare_grid {
+    full {18 42 66 90 114 234 258 282} {351.3}
+    bank {138 162 186 210} {351.3}
+    full {18 42 66 90 114 138 210 234 258 282} {341.8}
+    bank {162 186} {341.8}
+    full {16 42 68 94 120 146 172 198 224 250 276} {4.3}
+    full {149.48} {22 48 74 100 126 152 178 204 230 256 282 308}
+}
+set spare_distance_limit 20.0
+set decap_reserve 1.08
