@@ -101,6 +101,8 @@ def group_of(design, instance, clock_buffers):
     kind = design.kind[instance]
     if kind == "block":
         return "tile macros"
+    if instance.startswith("spare_"):
+        return "spare cells"
     if kind == "clock gate":
         return "clock gates"
     if kind == "register":
@@ -225,7 +227,8 @@ def main():
     total = [sum(watts[index] for _, watts in groups.values()) for index in range(4)]
     grand_total = total[3] + (macro_mw or 0.0)
     registers = sorted((name for name in groups if name.startswith("registers ")), key=lambda name: -groups[name][1][3])
-    order = registers + ["combinational logic", "clock buffers", "clock gates", "hold buffers", "port buffers"]
+    order = registers + ["combinational logic", "clock buffers", "clock gates", "hold buffers", "port buffers",
+                         "spare cells"]
     order += sorted(name for name in groups if name.startswith("rest ")) + ["tile macros"]
     order = [name for name in order if name in groups]
     if not grand_total:
@@ -258,7 +261,8 @@ def main():
             lines.append(f"  by master and clock: {row[11]}")
     lines += ["", "Hold buffers are the instances named hold*, as hold repair names them. Clock buffers are every "
               "buffer and inverter reached from a clock port through buffers, inverters and clock gates. Port "
-              "buffers are the other non-inverting buffers on a port's net. Fillers, taps and decaps are left out."]
+              "buffers are the other non-inverting buffers on a port's net. Spare cells are the instances named "
+              "spare_*, their flops and tie cells included. Fillers, taps and decaps are left out."]
     lines += notes
 
     # REGISTER UNITS
