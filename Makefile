@@ -165,7 +165,7 @@ equiv-placed-tile: $(TILE_DIR)/2_place.odb
 	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE_DIR)/2_place.v
 
 .PHONY: ci
-ci: function-tile function-top ci-flow equiv-placed-tile place-top early-top check-floorplan-top
+ci: function-tile function-top credit-latency ci-flow equiv-placed-tile place-top early-top check-floorplan-top
 
 # PICTURES OF THE ROUTED LEVELS
 .PHONY: picture-tile-routed
@@ -175,6 +175,7 @@ picture-tile-routed: $(TILE_DIR)/6_final.def
 include mk/top_backend.mk
 include mk/verify.mk
 include mk/reports.mk
+include mk/credit_latency.mk
 
 # HAND-OFF VIEWS
 # The tile macro (LEF with opened pins, GDS, netlist, SPEF, Liberty by corner
@@ -272,7 +273,7 @@ handoff-checks: $(addprefix handoff-check-sdc_,$(HANDOFF_MODES))
 # command at each level, then the project's own checks. Every part runs, and
 # the target fails if any part failed.
 # The top is built against the routed tile's views with the pins opened.
-SIGNOFF_PARTS = signoff-tile check-tile scan-tile reset-xcheck signoff-top check-top scan-top handoff check-handoff
+SIGNOFF_PARTS = signoff-tile check-tile scan-tile reset-xcheck credit-latency signoff-top check-top scan-top handoff check-handoff
 
 .PHONY: signoff
 signoff:

@@ -590,3 +590,16 @@ reference model.
      - Spare flops of both domains at the top (cfg_clk in the bank clusters
        beside the register bank), each on its own tree from the first build.
      - the top's clock window check and the spare check
+   * - 57
+     - The latency's third point, the first bus cycle that the distributor
+       drives after a sample's credits are reserved, was not given as a
+       clock. Read as the cycle that the reserving edge launches (R + 1 at
+       the first tile), every held sample whose footprint was complete first
+       measures 23 clocks.
+     - minor
+     - The interface notes (Latency) give the cycle as R + 2 at the first
+       tile and R + 2 + k down a column, which the sample command three
+       clocks later (R + 5) fixes.
+     - credit latency bench, run r25: 22 clocks at most over 20,160
+       samples with credits withheld, the command at R + 5 in all 1,260
+       columns

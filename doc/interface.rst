@@ -327,7 +327,11 @@ pattern, and we hold the sample before it starts rather than buffer its
 results. The sample command follows the first bus cycle after the reservation
 by three clocks, and a sample that rides a new column has that column's four
 beats sent in consecutive clocks after the reservation, so the third point
-never comes later than the first for such a sample.
+never comes later than the first for such a sample. The reservation lowers
+the credit count at the closing edge of a clock R. The first bus cycle that
+the distributor drives after it is at the first tile's north pins in clock
+R + 2, and at the k-th tile down a column in R + 2 + k, and the sample
+command follows it three clocks later.
 
 Registers
 ---------
