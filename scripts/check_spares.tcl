@@ -261,14 +261,21 @@ set totals [join [lmap region $regions {
 result spare_regions [expr {![llength $region_faults] && "outside" ni $regions}] \
     "cells by region as planned: $totals[faults $region_faults]"
 
+# The share is judged on the routed layout alone, because the placed one
+# lacks the clock tree and the repair buffers in its logic area.
+set share_low 1.5
+set share_high 3.0
 set spare_area 0.0
 dict for {instance spare} $spares {
     set master [[lindex $spare 0] getMaster]
     set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-result spare_area [expr {[dict size $spares] > 0 && $logic_area > 0}] \
-    [format "%d spare and tie cells, %.2f um2, %.2f%% of %.2f um2 in %d logic cells" [dict size $spares] $spare_area \
-        [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0}] $logic_area [llength $logic]]
+set share [expr {$logic_area > 0 ? 100.0 * $spare_area / $logic_area : 0}]
+set in_range [expr {$stage eq "placed" || ($share >= $share_low && $share <= $share_high)}]
+result spare_area [expr {[dict size $spares] > 0 && $logic_area > 0 && $in_range}] \
+    [format "%d spare and tie cells, %.2f um2, %.2f%% of %.2f um2 in %d logic cells, range %.1f%% to %.1f%%%s" \
+        [dict size $spares] $spare_area $share $logic_area [llength $logic] $share_low $share_high \
+        [expr {$stage eq "placed" ? " judged after routing" : ""}]]
 
 # TIE NETS AND INPUTS
 # A spare flop's clock pin is judged with the clocks below, and every other
