@@ -293,6 +293,63 @@ Both pin-order files have the same columns, one row per signal pin.
      - for a tile pin on the north or south edge, the pin on the same track
        and layer at the other edge
 
+Spare-cell map
+~~~~~~~~~~~~~~
+
+Both levels carry spare cells in their base layers for metal-only ECOs. They
+stand in clusters of two adjacent rows, each with one cell of every spare
+type of its kind and one TIELOx1 tie cell, and every spare and tie is FIXED.
+The tile has 39 clusters and the top 47, with 678 and 852 cells, ties
+included (run r26). ``make spare-maps`` writes one map per level from its
+routed DEF, build/edi_tile/edi_tile_spares.csv and
+build/edi_top/edi_top_spares.csv, with one row per spare and tie cell,
+sorted by cluster and then by instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - meaning
+   * - level
+     - edi_tile or edi_top
+   * - instance
+     - cell name, spare_<cluster>_<type> (spare_c05_nand2, spare_c03_flop_cfg)
+   * - master
+     - library cell
+   * - type
+     - spare type from the name (nand2, flop, clock_gate and so on), or tie
+   * - cluster
+     - cluster name, c00 upwards
+   * - x_um, y_um
+     - lower-left corner of the cell from the level's origin
+   * - orient
+     - orientation (R0 or MX)
+   * - row
+     - name of the site row that holds the cell
+   * - tie_net
+     - the cluster's tie net, which the tie cell drives low
+   * - clock_net
+     - for a spare flop, the clock net on its CLK pin, and empty otherwise
+
+A metal fix uses the cells as follows:
+
+- Every input of a spare, but a spare flop's CLK, is on its own cluster's
+  tie net, and that net reaches no cell outside the cluster. A fix cuts the inputs that it needs
+  from the tie net and leaves the others tied.
+- Every output is open, so a fix only adds wires from it to the new loads.
+- A spare flop's CLK is on a leaf of its domain's tree (core_clk, or
+  cfg_clk for flop_cfg at the top), so the flop is clocked and balanced
+  already. Its SI and SE stay tied and it is in no scan chain, so a flop
+  taken into use is not scanned.
+- The clock gate's CLK, ENA and SE are all on the tie net, so a fix that
+  uses it moves CLK onto a tree net as well.
+- Decap cells (decap_<n>) fill about half of the tile's free sites and
+  three quarters of the top's. They cannot be used as logic.
+
+The spares of each level are held to the floorplan's record of them on the
+placed and the routed layout (``make check-spares-tile-placed``,
+``check-spares-tile``, ``check-spares-top-placed`` and ``check-spares-top``).
+
 Release 2.0 views
 -----------------
 
