@@ -261,6 +261,7 @@ set totals [join [lmap region $regions {
 result spare_regions [expr {![llength $region_faults] && "outside" ni $regions}] \
     "cells by region as planned: $totals[faults $region_faults]"
 
+# SPARE AREA
 # The share is judged on the routed layout alone, because the placed one
 # lacks the clock tree and the repair buffers in its logic area.
 set share_low 1.5
