@@ -603,3 +603,77 @@ reference model.
      - credit latency bench, run r25: 22 clocks at most over 20,160
        samples with credits withheld, the command at R + 5 in all 1,260
        columns
+   * - 58
+     - The plan priced every spare as an INVx1 (18 ps and 1.05 ps for each
+       um of wire). The other types drive less: at 12 um a NAND2xp5 costs
+       53 ps, an AOI22xp5 61, an XOR2xp5 68 and a NOR2xp33 71 ps, so gx_q
+       (+47.5 ps), the reciprocal (+48.3) and index_q (+44.7) can take no
+       two-input gate, and the top's worst path (+78.2 ps) no AOI22, XOR2,
+       NOR2 or hold cell at 20 um.
+     - serious
+     - The plan prices each type from its own SS timing and names what each
+       register group can take. The tile's gate clusters hold the x1 drives
+       of the gates (48 to 54 ps at 12 um).
+     - the plan's tables (Release 2.1, Spread and distance) and the slack by
+       register group of the 2.1 sign-off layout. A spare rewired into a
+       path on a copy of the routed layout was not timed.
+   * - 59
+     - The scan ports' buffers at both strips' ends lie up to 72 um from a
+       cluster (scan_out[7] at x = 10.5 um in the south strip, scan_in[7] at
+       x = 10.2 um in the north), against the top's 20 um rule.
+     - serious
+     - Both strips' bands span the die's width: x = 18 to 282 um in the
+       north and 16 to 276 um in the south.
+     - spare check of the top, placed (CI) and routed
+   * - 60
+     - The north strip's rows run from y = 336.96 um, so the lower band at
+       y = 336.6 um had no row outside the channel and its clusters no site.
+     - serious
+     - Bands at y = 341.8 and 351.3 um. The floorplan stage stops when a
+       cluster finds no span.
+     - floorplan stage of the top, and the spare check against the record
+   * - 61
+     - The 16 um tile bound left no room for the allowed 6 um anchor move,
+       and moves are forced: the 0.1 um strap keep-out leaves 4.89 um spans,
+       and a tap in every other row blocks the column at x = 24 um (moved
+       3.9 um, 16.1 um at one cell). 3,290 of 2.0's logic cells stand under
+       the straps and routed clean, so the keep-out serves nothing.
+     - serious
+     - The keep-out is dropped, moves are capped at 3 um and the stage stops
+       past that.
+     - spare check's distances at placement and after routing
+   * - 62
+     - A spare clock gate put to use adds its clock-to-output (32 to 58 ps at
+       SS for 2 to 6 fF) to its registers: 59 to 85 ps of skew in the tile
+       against the 80 ps limit, and at the top 32 ps or more outside the
+       2.1 ps window margin.
+     - serious
+     - The clock gate stays in the mix, since a new gated register group
+       has no other way in metal alone. The plan limits its use to one or
+       two tile flops (with a spare hold cell on their shift path) and to
+       cfg_clk registers at the top, and makes a new core_clk enable at the
+       top with a spare AND2 or OR2 on an existing gate's enable.
+     - none run: the costs are timed from the cell's Liberty tables, and no
+       spare clock gate was hung on a leaf in a copy of the layout
+   * - 63
+     - The table of groups that can't take a fix left out
+       u_weights.sum_floor_q and diff_floor_q (+40.2 ps in 2.0, at x = 121
+       to 142 um, 16 um from the nearest spare), and gave the port path as
+       +24.0 ps where 2.0 signed off +23.2 ps.
+     - minor
+     - Row added, with a gate column at x = 128 um over those cones, and
+       the port path's figure corrected.
+     - slack by register group on the 2.1 sign-off layout
+   * - 64
+     - The cluster widths counted the tie cell twice (full 7.236 um for
+       7.074).
+     - minor
+     - Widths, areas and shares corrected from the LEF sizes.
+     - spare check's area figures
+   * - 65
+     - The decap reserve had no user, since no 2.0 stage adds cells after
+       routing (the top's clock balance resizes within a cell's width).
+     - minor
+     - The plan gives its use: the scripted ECO on the routed database that
+       the flow runs when routing leaves a violation.
+     - instance lists of the routed and final layouts of 2.1

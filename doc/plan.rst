@@ -1187,7 +1187,10 @@ fix.
 
 We wrote this section after one trial placement of the tile with the
 spares in (its figures are marked r27 below), before any routed build of
-2.1.
+2.1. A review of it as written (design review, rows 58 to 65) moved the
+north strip's bands onto its rows, widened both strips' bands to the die's
+width, dropped the keep-out under the straps, priced each spare type from
+its own timing and made the tile's gate clusters stronger.
 
 Spare mix
 ~~~~~~~~~
@@ -1259,15 +1262,19 @@ kind rarely needs two of a type in one place, and a fix of two needs the
 next cluster, which the spread keeps near. Gate clusters (below) hold the
 gates, inverters, buffers and the hold cell, without the flop and the clock
 gate, because they serve setup and logic fixes in the cones with the least
-slack, where a new register is no more likely than anywhere else.
+slack, where a new register is no more likely than anywhere else. Their
+two-input and complex gates are the x1 drives (NAND2x1, NOR2x1, AOI21x1,
+OAI21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1), which cost 8 to 30 ps less than
+the xp5 and xp33 drives at 12 um.
 
 Size
 ~~~~
 
-Cluster widths come from the cells' LEF sizes: a full cluster is 7.236 um of
-row (1.954 um2) in 18 cells, a gate cluster 4.914 um (1.327 um2) in 16 and a
-top bank cluster, a full one with a cfg_clk flop, 8.586 um (2.318 um2) in 19.
-Logic cell area is the sign-off figure of 2.0 (r21).
+Cluster widths come from the cells' LEF sizes, the tie cell included: a
+full cluster is 7.074 um of row (1.910 um2) in 18 cells, a gate cluster
+6.048 um (1.633 um2) in 16 and a top bank cluster, a full one with a cfg_clk
+flop, 8.424 um (2.274 um2) in 19. Logic cell area is the sign-off figure of
+2.0 (r21).
 
 .. list-table::
    :header-rows: 1
@@ -1278,131 +1285,161 @@ Logic cell area is the sign-off figure of 2.0 (r21).
      - spare area
      - share of 2.0 logic cell area
    * - tile
-     - 27 full, 12 gate
-     - 678
-     - 68.7 um2
-     - 2.26% of 3,044.5 um2
+     - 27 full, 15 gate
+     - 726
+     - 76.1 um2
+     - 2.50% of 3,044.5 um2
    * - top's own cells
      - 41 full, 6 bank
      - 852
-     - 94.0 um2
-     - 2.90% of 3,244.8 um2
+     - 92.0 um2
+     - 2.83% of 3,244.8 um2
    * - block
      - 16 tiles and the top
-     - 11,700
-     - 1,192.7 um2
-     - 2.30% of 51,956.8 um2
+     - 12,468
+     - 1,309.1 um2
+     - 2.52% of 51,956.8 um2
 
 The top's share is the larger because its logic lies in three regions apart
 (the north and south strips and the centre channel), each with clusters of
 its own, and the scan ports' buffers spread both strips over the die's
-width. It is within 0.1 point of the 3% cap, so the share is measured again
-on the 2.1 build. Tile cell area with spares is expected near 3,113 um2, under the
-3,260 um2 goal.
+width. It is within 0.2 point of the 3% cap, so the share is measured again
+on the 2.1 build. Tile cell area with spares is expected near 3,121 um2,
+under the 3,260 um2 goal.
 
 Spread and distance
 ~~~~~~~~~~~~~~~~~~~
 
 Clusters sit on a grid of columns and bands, each cluster on two adjacent
-rows around its anchor, so a cluster is about 4 um wide and 0.54 um high.
+rows around its anchor, so a cluster is 3 to 4.3 um wide and 0.54 um high.
 The rule is the routed (Manhattan) distance from a logic cell's centre to
 the nearest spare of each type, measured by our spare check on the placed
 and routed layouts.
 
 - Tile: full clusters in nine columns 16 um apart (x = 8 to 136 um) and
   three bands of rows 12.2 um apart (y = 6.1, 18.4 and 30.6 um), so every
-  cell is at most 8 + 6.2 um from a cluster centre and 2 um more from the
+  cell is at most 8 + 6.2 um from a cluster centre and 1.8 um more from the
   farthest cell of the cluster: 16 um for every type. Gate clusters halve the
-  column pitch over the two places where the 2.0 cones with the least slack
-  lie (fan-in cones of the register groups, from the r22 layout): the
-  gradient sums at x = 10 to 18 um (a column at x = 16) and the filter adder
-  tree, weight sum and reciprocal at x = 78 to 114 um (columns at x = 80, 96
-  and 112). There the gates, buffers and hold cell are within 12 um.
+  column pitch where the 2.0 cones with the least slack lie (fan-in cones of
+  the register groups, from the r22 layout): the gradient sums at x = 10 to
+  18 um (a column at x = 16), the filter adder tree, weight sum and
+  reciprocal at x = 78 to 114 um (x = 80, 96 and 112) and the scaled sums of
+  u_weights at x = 121 to 142 um (x = 128). There the gates, buffers and
+  hold cell are within 12 um.
 - Top: the north strip's 19.2 um of full rows (y = 336.96 to 356.13 um)
   take two bands (y = 341.8 and 351.3 um) of twelve columns 24 um apart
   (x = 18 to 282 um). In 2.0 its logic spans x = 40 to 260 um and the scan
   ports' buffers reach x = 10 and 289 um. A cell is then at most 12 + 4.8 um
-  from a cluster centre, and 2 um more from the farthest cell of the cluster.
-  The south strip (rows y = 0.27 to 8.64 um) takes one band (y = 4.3 um) of
-  eleven columns 26 um apart (x = 16 to 276 um): 13 + 4.3 + 2 um at most.
-  The centre channel (7.8 um of rows between the tile halos, x = 145.6 to
+  from a cluster centre, and 1.8 um more from the farthest cell of the
+  cluster. The south strip (rows y = 0.27 to 8.64 um) takes one band
+  (y = 4.3 um) of eleven columns 26 um apart (x = 16 to 276 um), whose scan
+  port buffers reach x = 10.5 and 289.3 um: 13 + 4.3 + 1.8 um at most. The
+  centre channel (7.8 um of rows between the tile halos, x = 145.6 to
   153.4 um) holds the clock trunk taps, one credit stage and, in 2.0, a spill
-  of distributor registers at its north end; it takes a cluster every 26 um
-  (y = 22 to 308 um), so 13 + 3.9 + 2 um at most, and its north end is
+  of distributor registers at its north end. It takes a cluster every 26 um
+  (y = 22 to 308 um), so 13 + 3.9 + 1.8 um at most, and its north end is
   covered by the north strip's lower band. Every top cell is then within
   20 um.
 
-Clusters keep off the M5 straps (0.1 um clear of each, because the rail vias
-stand on M2 to M4 under them) and off the pin edges: the tile's bands are
-6 um or more inside its north and south edges, and the top's clusters lie
-in rows that stop at the tile halos.
+An anchor moves along its rows only to step off a tap (taps stand in every
+other row, 25 um apart), at most 3 um, and the stage stops if it can't find
+a span. The distance figures above leave about 2 um for such moves, and the
+spare check measures the real distances. Cells may stand under the M5
+straps, as 3,290 of 2.0's logic cells do. The clusters keep off the pin
+edges: the tile's bands are 6 um or more inside its north and south edges,
+and the top's clusters lie in rows that stop at the tile halos.
 
-A fix through a spare adds about twice the distance in wire, out and back.
-After the review of this plan (its row on the 20 um case) we price it at
-about 18 ps for the spare gate and 1.05 ps for each um of added wire on an
-x1 driver at SS, so 18 + 2.1 d ps at distance d:
+A fix through a spare adds about twice the distance in wire, out and back,
+on the driver that now feeds the spare, and the spare's own delay into its
+load. The cost of each type was timed from its SS Liberty tables with the
+platform's wire RC (0.173 fF/um), a 40 ps input slew, the 5% late derate
+and an INVx1 driver (review of this plan, row 58):
 
 .. list-table::
    :header-rows: 1
 
-   * - distance
-     - where the plan uses it
-     - setup cost at SS
-   * - 8 um
-     - nearest gate cluster over the adder tree
-     - about 35 ps
-   * - 12 um
-     - gates over the low-slack cones of the tile
-     - about 43 ps
-   * - 16 um
-     - every type in the tile
-     - about 52 ps
-   * - 20 um
-     - every type at the top
-     - about 60 ps
+   * - spare type
+     - at 12 um
+     - at 16 um
+     - at 20 um
+   * - INVx1
+     - 43 ps
+     - 52 ps
+     - 60 ps
+   * - NAND2xp5
+     - 53 ps
+     - 63 ps
+     - 73 ps
+   * - AOI22xp5, OAI22xp5
+     - 61 ps
+     - 72 ps
+     - 84 ps
+   * - HB1xp67
+     - 60 ps
+     - 70 ps
+     - 80 ps
+   * - XOR2xp5
+     - 68 ps
+     - 80 ps
+     - 91 ps
+   * - NOR2xp33
+     - 71 ps
+     - 86 ps
+     - 101 ps
+   * - x1 gates of the gate clusters
+     - 48 to 54 ps
+     -
+     - 64 to 70 ps
 
-The tile's worst register groups at SS in 2.0 (r21) and the nearest distance
-at which a spare can serve them:
+Two or three ps more come from the spare's input load on its driver. The
+tile's worst register groups at SS in 2.0 (r21), the nearest spares and
+what they can take:
 
 .. list-table::
    :header-rows: 1
 
    * - register group
      - 2.0 slack
-     - spare distance
+     - nearest spares
      - metal fix through a spare
    * - u_chain.col_out_cmd_data (port path)
-     - +24.0 ps
-     - 12 um
-     - cannot take one
+     - +23.2 ps
+     - gate cluster, 12 um
+     - none
    * - u_filter.group_q (adder tree)
      - +29.6 ps
-     - 8 to 12 um
-     - cannot take one
+     - gate clusters, 8 to 12 um
+     - none
    * - u_filter.upper_q, lower_q
      - +38.2, +42.3 ps
-     - 12 um
-     - cannot take one
+     - gate clusters, 12 um
+     - none
+   * - u_weights.sum_floor_q, diff_floor_q
+     - +40.2 ps
+     - gate clusters, 12 um
+     - none
    * - u_gradient.gy_q, gx_q
      - +41.6, +47.5 ps
-     - 12 um
-     - gy_q cannot, gx_q can
-   * - u_weights.weight_sum_q
-     - +43.1 ps
-     - 12 um
-     - at the limit
-   * - u_weights.index_q
-     - +44.7 ps
-     - 12 to 16 um
-     - only in its west half
-   * - u_weights.reciprocal, u_filter.accumulator_q
-     - +48.3, +56.6 ps
-     - 12 um
-     - can
+     - gate clusters, 12 um
+     - none, but an inverter for gx_q
+   * - u_weights.weight_sum_q, index_q
+     - +43.1, +44.7 ps
+     - gate clusters, 12 um
+     - an inverter at most
+   * - u_weights.reciprocal
+     - +48.3 ps
+     - gate clusters, 12 um
+     - an inverter or a NAND2x1
+   * - u_filter.accumulator_q
+     - +56.6 ps
+     - gate clusters, 12 um
+     - any x1 gate
 
-A fix in a group that cannot take one needs a new base layer. The top's
-worst path has +78.2 ps, so every top register group can take a fix at
-20 um. The figures of the 2.1 build replace these in the run record.
+A logic fix in a group that can take none needs a new base layer, or a spare
+close to its path by chance. At the top, 2.0's worst path (+78.2 ps) can take
+an inverter, a buffer or a NAND2xp5 at 20 um, but not the AOI22, OAI22,
+XOR2, NOR2 or hold spares. The figures of the 2.1 build replace these in the
+run record.
 
 Spare flops
 ~~~~~~~~~~~
@@ -1440,13 +1477,20 @@ Their cost, estimated before the build:
 The spare clock gate has its clock pin on the tie net as well. On a leaf it
 would be a gated branch with nothing under it, which the tree builder
 balances badly, and a fix that uses it must rewire its registers' clock pins
-anyway.
+anyway. Using it costs its clock-to-output on top of the leaf: 32, 45 and
+58 ps at SS for 2, 4 and 6 fF behind it, and 16 to 27 ps at FF (row 62).
+In the tile that keeps a gated spare flop or two within the 80 ps skew limit
+(27.4 + 32 ps), and the shift path into them needs a spare hold cell. At
+the top it puts a core_clk register 32 ps or more outside the tile flop
+window, so there a new gated enable is made on an existing clock gate's
+enable input with a spare AND2 or OR2, and the spare clock gate serves
+cfg_clk registers only.
 
 Connections and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every data, scan and enable input of a spare goes to the TIELOx1 of its own
-cluster, through the cluster's own tie net (spare_cNN_tie), so no gate
+cluster, through the cluster's own tie net (spare_cNN_low), so no gate
 floats and no input is wired to a rail. Every output is open. Instances are
 named spare_cNN_type, with the tie cell spare_cNN_tie, so that a later
 frozen check's exception and our own check can name them.
@@ -1455,8 +1499,8 @@ The floorplan stage places the clusters FIXED on planned legal sites after
 the pins and before global placement, which then places the logic around
 them. Placing them after global placement would push placed logic aside in
 legalization, most of all in the dense cones that the gate clusters serve.
-A cluster's anchor moves along its rows, up to 6 um, to the nearest free
-span clear of taps, straps and the top's fixed credit stages. The stage
+A cluster's anchor moves along its rows, up to 3 um, to the nearest free
+span clear of taps and the top's fixed credit stages. The stage
 writes the planned site and master of every spare into a record
 (spares.csv), which our check compares with each later layout. No tree,
 repair or legalization step moves, resizes or removes a FIXED or dont_touch
@@ -1469,13 +1513,15 @@ Decap
 The kit's DECAP cells (DECAPx1 to x10, LEF only) are placed in the free
 sites of every row in the detailed routing stage, before the router runs, so
 that it routes around their M1. Each gap between cells keeps a reserve at
-its east end for cells that repair adds after routing: 0.54 um in the tile
-(a BUFx4 or two hold cells) and 1.08 um at the top, where the clock balance
-stage adds delay buffers and resizes leaves after routing. Gaps narrower
-than the reserve and one decap get none, and fillers take what is left at
-the finish. We expect about half of the free sites to take decap. More
-decap would leave no room for repair after routing; less serves no purpose,
-since the reserve is already kept.
+its east end: 0.54 um in the tile (a BUFx4 or two hold cells) and 1.08 um
+at the top. No 2.1 stage adds cells after routing (the top's clock balance
+resizes leaves within their own width), so the reserve is for the scripted
+ECO on the routed database that the flow runs when routing leaves a
+violation, which 2.0 did not need, and it lets such an ECO add hold cells
+and buffers without taking decap out. Gaps narrower than the reserve and one
+decap get none, and fillers take what is left at the finish. We expect
+about half of the tile's free sites to take decap and more at the top, whose
+strips have long gaps. More decap would leave no room for such a repair.
 
 Decap has no Liberty view, so it adds nothing to the power or IR figures.
 The final netlist leaves it out with the fillers and taps, so the scan
