@@ -13,18 +13,23 @@ proc spare_cluster_list {} {
     return $clusters
 }
 
-proc spare_master {type} {
-    set master [[ord::get_db] findMaster [dict get $::spare_masters $type]]
+# A kind may take other drives of some types than the default.
+proc spare_master {type kind} {
+    set name [dict get $::spare_masters $type]
+    if {[dict exists $::spare_kind_masters $kind $type]} {
+        set name [dict get $::spare_kind_masters $kind $type]
+    }
+    set master [[ord::get_db] findMaster $name]
     if {$master eq "NULL"} {
-        error "spares: no master [dict get $::spare_masters $type] for $type"
+        error "spares: no master $name for $type"
     }
     return $master
 }
 
 # Each cluster takes two rows, and its cells are split between them in list
 # order so that both rows come out about as wide.
-proc spare_rows {types} {
-    set widths [lmap type $types { [spare_master $type] getWidth }]
+proc spare_rows {types kind} {
+    set widths [lmap type $types { [spare_master $type $kind] getWidth }]
     set total [tcl::mathop::+ {*}$widths]
     set lower {}
     set upper {}
@@ -38,24 +43,6 @@ proc spare_rows {types} {
         }
     }
     list $lower $upper
-}
-
-# Sites under the M5 straps are kept clear, because the vias from the rails
-# up to the straps stand on M2 to M4 there.
-proc strap_keepouts {layer margin} {
-    set block [ord::get_db_block]
-    set spacing [expr {round($margin * [$block getDbUnitsPerMicron])}]
-    set keepouts {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ni {POWER GROUND}} continue
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-                lappend keepouts [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
-            }
-        }
-    }
-    lsort -unique $keepouts
 }
 
 # occupied spans of a row, from every placed instance that reaches into it
@@ -82,10 +69,10 @@ proc spans_clear {low high spans} {
 }
 
 # The legal start nearest the anchor, searched outwards site by site.
-proc free_start {row anchor width keepouts reach} {
+proc free_start {row anchor width reach} {
     set box [$row getBBox]
     set site [[$row getSite] getWidth]
-    set spans [concat [row_spans $row] $keepouts]
+    set spans [row_spans $row]
     set first [expr {[$box xMin] + round(double($anchor - $width / 2 - [$box xMin]) / $site) * $site}]
     for {set step 0} {$step * $site <= $reach} {incr step} {
         foreach x [list [expr {$first + $step * $site}] [expr {$first - $step * $site}]] {
@@ -102,13 +89,13 @@ proc free_start {row anchor width keepouts reach} {
 # Every data, scan and enable input goes to the tie cell of its cluster, the
 # clock pin of a spare flop to its domain's clock net, so that the tree
 # builder takes it as a sink. Outputs stay open. Spares are LOCKED (FIXED in
-# DEF), so that no placement, tree or repair step moves them. The spares and their tie
+# DEF), so that no placement, tree or repair step moves them. A cluster moves
+# along its rows only to step off a tap. The spares and their tie
 # nets are kept from repair. Spare flops are not, because the tree builder
 # stops on a dont_touch sink.
 proc insert_spares {record} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set keepouts [strap_keepouts $::spare_strap_layer $::spare_strap_margin]
     set rows [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [$block getRows]]
     set reach [expr {round($::spare_reach * $dbu)}]
     set file [open $record w]
@@ -143,15 +130,15 @@ proc insert_spares {record} {
         set tie_net [odb::dbNet_create $block $tie_name]
         [$tie findITerm $::spare_tie_pin] connect $tie_net
 
-        lassign [spare_rows [dict get $::spare_kinds $kind]] lower_types upper_types
+        lassign [spare_rows [dict get $::spare_kinds $kind] $kind] lower_types upper_types
         set lower_types [linsert $lower_types 0 tie]
         foreach row $best types [list $lower_types $upper_types] {
             set width 0
             foreach type $types {
-                set master [expr {$type eq "tie" ? [$tie getMaster] : [spare_master $type]}]
+                set master [expr {$type eq "tie" ? [$tie getMaster] : [spare_master $type $kind]}]
                 incr width [$master getWidth]
             }
-            set start [free_start $row $anchor_x $width $keepouts $reach]
+            set start [free_start $row $anchor_x $width $reach]
             if {$start eq ""} {
                 error "spares: no free span of [expr {double($width) / $dbu}] um in [$row getName] near cluster $name"
             }
@@ -159,7 +146,7 @@ proc insert_spares {record} {
                 if {$type eq "tie"} {
                     set inst $tie
                 } else {
-                    set inst [odb::dbInst_create $block [spare_master $type] spare_${name}_$type]
+                    set inst [odb::dbInst_create $block [spare_master $type $kind] spare_${name}_$type]
                 }
                 $inst setOrient [$row getOrient]
                 $inst setLocation $start [[$row getBBox] yMin]

@@ -68,11 +68,12 @@ set hold_buffer_percent 20
 
 # SPARE CELLS
 # Full clusters hold one of every spare type on a grid of nine columns and
-# three bands. Gate clusters, without the flop and the clock gate, halve the
-# column pitch over the gradient sums and over the filter adder tree, weight
-# sum and reciprocal, the cones with the least setup slack. The logic spares
-# are LVT like most cells on critical paths. The flop is the design's own
-# scan flop, and the hold cell is the one hold repair uses most.
+# three bands. Gate clusters, without the flop and the clock gate and with
+# gates of x1 drive, halve the column pitch over the gradient sums, the
+# filter adder tree, weight sum and reciprocal, and the scaled sums, the
+# cones with the least setup slack. The logic spares are LVT like most cells
+# on critical paths. The flop is the design's own scan flop, and the hold
+# cell the shortest of hold repair's.
 set spare_masters {
     flop       SDFHx1_ASAP7_75t_R
     flop_cfg   SDFHx1_ASAP7_75t_R
@@ -97,16 +98,26 @@ set spare_kinds {
     full {flop inv_small inv_large buf_small buf_large nand2 nor2 and2 or2 clock_gate aoi21 oai21 aoi22 oai22 xor2 xnor2 hold}
     gate {inv_small inv_large buf_small buf_large nand2 nor2 and2 or2 aoi21 oai21 aoi22 oai22 xor2 xnor2 hold}
 }
+set spare_kind_masters {
+    gate {
+        nand2 NAND2x1_ASAP7_75t_L
+        nor2  NOR2x1_ASAP7_75t_L
+        aoi21 AOI21x1_ASAP7_75t_L
+        oai21 OAI21x1_ASAP7_75t_L
+        aoi22 AOI22x1_ASAP7_75t_L
+        oai22 OAI22x1_ASAP7_75t_L
+        xor2  XOR2x1_ASAP7_75t_L
+        xnor2 XNOR2x1_ASAP7_75t_L
+    }
+}
 set spare_clocks {flop core_clk}
 set spare_grid {
     full {8 24 40 56 72 88 104 120 136} {6.1 18.4 30.6}
-    gate {16 80 96 112} {6.1 18.4 30.6}
+    gate {16 80 96 112 128} {6.1 18.4 30.6}
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_pin L
-set spare_strap_layer M5
-set spare_strap_margin 0.1
-set spare_reach 6.0
+set spare_reach 3.0
 set spare_distance_limit 16.0
 
 # DECAP
