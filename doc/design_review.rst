@@ -640,7 +640,8 @@ reference model.
        the straps and routed clean, so the keep-out serves nothing.
      - serious
      - The keep-out is dropped, moves are capped at 3 um and the stage stops
-       past that.
+       past that. The tile's bound is 17 um (8 + 6.2 um to a cluster centre,
+       1.8 um inside the cluster and 1 um for a step off a tap).
      - spare check's distances at placement and after routing
    * - 62
      - A spare clock gate put to use adds its clock-to-output (32 to 58 ps at

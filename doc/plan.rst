@@ -1318,8 +1318,9 @@ and routed layouts.
 
 - Tile: full clusters in nine columns 16 um apart (x = 8 to 136 um) and
   three bands of rows 12.2 um apart (y = 6.1, 18.4 and 30.6 um), so every
-  cell is at most 8 + 6.2 um from a cluster centre and 1.8 um more from the
-  farthest cell of the cluster: 16 um for every type. Gate clusters halve the
+  cell is at most 8 + 6.2 um from a cluster centre, 1.8 um more from the
+  farthest cell of the cluster and 1 um more where a cluster steps off a
+  tap: 17 um for every type. Gate clusters halve the
   column pitch where the 2.0 cones with the least slack lie (fan-in cones of
   the register groups, from the r22 layout): the gradient sums at x = 10 to
   18 um (a column at x = 16), the filter adder tree, weight sum and
@@ -1568,7 +1569,7 @@ Targets of release 2.1
   and decap in; tile cell area with spares at most 3,260 um2; hold buffers
   at most 600 in the tile and 1,000 at the top;
 - spares 1.5% to 3% of each level's logic cell area, every logic cell
-  within the plan's distance of every spare type (tile 16 um, top 20 um),
+  within the plan's distance of every spare type (tile 17 um, top 20 um),
   every input tied and every flop on its domain's tree, every output open,
   every spare FIXED where the plan puts it, spare flops of both domains at
   the top, and the map in the hand-off;

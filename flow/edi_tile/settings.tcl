@@ -118,7 +118,7 @@ set spare_grid {
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_tie_pin L
 set spare_reach 3.0
-set spare_distance_limit 16.0
+set spare_distance_limit 17.0
 
 # DECAP
 # Each gap between cells keeps 0.54 um, a BUFx4 or two hold cells, for
