@@ -293,3 +293,18 @@ picture-top-routed:
 
 picture-top-final: $(TOP_DIR)/6_final.def
 	$(call run_picture,$(TOP_DIR)/6_final.def,$(TOP_TILE_VIEWS)/edi_tile.lef,M3 M4,600,$(TOP_DIR)/edi_top_final.png)
+
+# The spare clusters, highlighted on the routed cells of each level.
+.PHONY: picture-tile-spares picture-top-spares picture-top-spares-final
+picture-tile-spares: $(TILE_DIR)/6_final.def
+	@PICTURE_HIGHLIGHT='spare_*' $(MAKE) --no-print-directory picture-spares-tile-final
+
+.PHONY: picture-spares-tile-final
+picture-spares-tile-final:
+	$(call run_picture,$(TILE_DIR)/6_final.def,,M1,1200,$(TILE_DIR)/edi_tile_spares.png)
+
+picture-top-spares:
+	@PICTURE_HIGHLIGHT='spare_*' $(MAKE) --no-print-directory picture-top-spares-final TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+picture-top-spares-final: $(TOP_DIR)/6_final.def
+	$(call run_picture,$(TOP_DIR)/6_final.def,$(TOP_TILE_VIEWS)/edi_tile.lef,M1,900,$(TOP_DIR)/edi_top_spares.png)

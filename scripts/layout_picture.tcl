@@ -17,6 +17,9 @@ set draw {
     }
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
+    if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+        select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+    }
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $draw false
