@@ -1,13 +1,15 @@
 r26: spare check on the release 2.1 layouts
 ===========================================
 
-The release 2.1 flow (commit 533db1a) places spare clusters at the
-floorplan and decap before detailed routing. scripts/check_spares.tcl holds
-a placed or routed layout of either level to the floorplan's spare record
-(spares.csv) and to the settings, and scripts/spare_map.tcl writes the
-spare-cell map of a routed level. We ran both on copies of the layouts that
-the flow had just written, with openroad at four threads, and on mutated
-copies of the tile to see each check fail once. No stage was run again and
+The release 2.1 flow places spare clusters at the floorplan and decap before
+detailed routing. scripts/check_spares.tcl holds a placed or routed layout
+of either level to the floorplan's spare record (spares.csv) and to the
+settings, and scripts/spare_map.tcl writes the spare-cell map of a routed
+level. We ran both on copies of the layouts that the flow had just written,
+with openroad at four threads, and on mutated copies of the tile to see each
+check fail once. The tile had been built with the spare settings of commit
+533db1a and the top with the north bands at y = 341.8 and 351.3 um, and each
+was checked against the settings that built it. No stage was run again and
 the sign-off command was not run.
 
 .. list-table::
@@ -33,6 +35,10 @@ the sign-off command was not run.
      - 5fb7a016
      - 14 passed, 17 failed (the same)
      - 3.6 to 5.7 s
+   * - top, routed (6_final.def)
+     - 71e434ad
+     - 14 passed, 17 failed (the same)
+     - 4.9 to 6.1 s
 
 The record held 678 cells in 39 clusters for the tile and 852 in 47 for the
 top. At both levels every cluster holds its kind's types and masters near
@@ -41,8 +47,8 @@ is on its own cluster's tie net, every output is open, no spare is in a
 chain, and every spare flop is on its domain's port net when placed. After
 routing the tile's 27 spare flops reach core_clk through at most 5
 buffers and inverters, and the top's 53 reach core_clk or cfg_clk through
-at most 11. The maps of the routed tile and of the top's 5_route.def list
-678 and 852 cells, every one on a named row.
+at most 10 (11 before the clock balance). The maps of the routed tile and
+top list 678 and 852 cells, every one on a named row.
 
 .. code-block:: text
 
@@ -50,13 +56,13 @@ at most 11. The maps of the routed tile and of the top's 5_route.def list
     PASS spare_clocks: 27 spare flops reach their domain's port through at most 5 buffers and inverters, 27 clock gates with CLK on the tie net
     PASS decap: 4959 decap cells, 1029.46 um2, 50.4% of 2041.16 um2 of free sites
 
-The spare share is 2.24% of the logic cell area in the placed tile and
-2.20% in the routed one. At the top it is 3.08% placed and 2.82% routed
-(before the clock balance). The placed figure lacks the tree and repair
-buffers, so the check judges the 1.5% to 3% range only after routing.
-Decap fills 50.4% of the tile's free sites (4,959 cells, 1,029.5 um2) and
-75.1% of the top's (18,966 cells, 5,510.6 um2), the figures that the
-detailed routing stage printed.
+The spare share is 2.24% of the logic cell area in the placed tile and 2.20%
+in the routed one. At the top it is 3.08% placed and 2.83% routed (2,983.71
+and 3,251.15 um2 of logic). The placed figure lacks the tree and repair
+buffers, so the check judges the 1.5% to 3% range only after routing. Decap
+fills 50.4% of the tile's free sites (4,959 cells, 1,029.5 um2) and 75.0% of
+the top's (18,966 cells, 5,510.6 um2 of 7,350.5 um2). The detailed routing
+stages printed the same counts and areas.
 
 Distance to the nearest spare
 -----------------------------
@@ -64,8 +70,10 @@ Distance to the nearest spare
 Largest Manhattan distance from a logic cell's centre to the nearest spare
 of each type, in um (limit 16 in the tile and 20 at the top). The top's
 flop_cfg is measured from the 211 cfg_clk registers, every other type from
-every logic cell. A brute-force count over every cell and spare of the
-placed DEFs gave the same figures.
+every logic cell. The top's 5_route.def and 6_final.def give the same
+figures. A brute-force count over every cell and spare of the placed DEFs
+gave the same worst distances for the types that it covered (tile: flop,
+clock_gate, aoi22, hold; top: flop, nand2, inv_large).
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +82,7 @@ placed DEFs gave the same figures.
      - tile placed
      - tile routed
      - top placed
-     - top 5_route
+     - top routed
    * - flop
      - 14.15
      - 14.15
@@ -204,15 +212,22 @@ besides distance_aoi22 of the placed tile.
 The spare map of the release 2.0 top failed with "FAIL spare_map: 0 spare
 and tie cells" and wrote no file.
 
+Settings changed since
+----------------------
+
+Commit 226f29e gives the tile's gate clusters x1 gates, adds a gate column
+at x = 128 um and caps a cluster's move at 3 um. Against those settings
+the tile layouts above fail spare_clusters (the gate clusters' xp5 masters,
+clusters c39 to c41 missing), spare_regions and tie_nets, as they should,
+so the tile must be built again before its check can pass. The top's
+results do not change.
+
 Not run
 -------
 
-- The routed top after the clock balance (6_final.def) had not been
-  written when this record was made, so the top's routed figures above come
-  from 5_route.def, and check-spares-top and the top's map were not run on
-  the final layout.
+- No tile built with the settings of 226f29e was available, so the tile
+  was checked only on the layouts of 533db1a.
 - mk/spares.mk is not yet included by the Makefile. Its targets were run
-  with ``make -f Makefile -f mk/spares.mk`` and the tile folder set to a
-  copy (check-spares-tile-placed, check-spares-tile and the tile map), and
-  the top's targets only as a dry run.
+  with ``make -f Makefile -f mk/spares.mk`` and the level folder set to a
+  folder of copies (the four check targets and both maps).
 - No mutation was made on the top.

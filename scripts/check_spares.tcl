@@ -203,6 +203,9 @@ dict for {name cluster} $clusters {
         set inst [spare_inst $instance]
         set master [$inst getMaster]
         set planned_master [expr {$type eq "tie" ? $spare_tie : [dict get $spare_masters $type]}]
+        if {[info exists spare_kind_masters] && [dict exists $spare_kind_masters $kind $type]} {
+            set planned_master [dict get $spare_kind_masters $kind $type]
+        }
         if {[$master getName] ne $planned_master} {
             lappend cluster_faults "$instance is [$master getName], not $planned_master"
         }
