@@ -678,3 +678,11 @@ reference model.
      - The plan gives its use: the scripted ECO on the routed database that
        the flow runs when routing leaves a violation.
      - instance lists of the routed and final layouts of 2.1
+   * - 66
+     - The spare check of the first top build found the centre channel's
+       north end (x = 146.6 to 153.2 um, y = 323.9 to 332.2 um) 20 to
+       29 um from the nearest cluster of every core_clk type. The plan had
+       taken it as covered by the north strip's lower band.
+     - serious
+     - A channel cluster at y = 332 um.
+     - spare check of the top, placed and routed

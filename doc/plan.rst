@@ -1290,14 +1290,14 @@ flop, 8.424 um (2.274 um2) in 19. Logic cell area is the sign-off figure of
      - 76.1 um2
      - 2.50% of 3,044.5 um2
    * - top's own cells
-     - 41 full, 6 bank
-     - 852
-     - 92.0 um2
-     - 2.83% of 3,244.8 um2
+     - 42 full, 6 bank
+     - 870
+     - 93.9 um2
+     - 2.89% of 3,244.8 um2
    * - block
      - 16 tiles and the top
-     - 12,468
-     - 1,309.1 um2
+     - 12,486
+     - 1,311.0 um2
      - 2.52% of 51,956.8 um2
 
 The top's share is the larger because its logic lies in three regions apart
@@ -1338,9 +1338,9 @@ and routed layouts.
   centre channel (7.8 um of rows between the tile halos, x = 145.6 to
   153.4 um) holds the clock trunk taps, one credit stage and, in 2.0, a spill
   of distributor registers at its north end. It takes a cluster every 26 um
-  (y = 22 to 308 um), so 13 + 3.9 + 1.8 um at most, and its north end is
-  covered by the north strip's lower band. Every top cell is then within
-  20 um.
+  (y = 22 to 308 um), so 13 + 3.9 + 1.8 um at most, and one more at
+  y = 332 um, since its north end lies 20 to 29 um from the north strip's
+  clusters (row 66). Every top cell is then within 20 um.
 
 An anchor moves along its rows only to step off a tap (taps stand in every
 other row, 25 um apart), at most 3 um, and the stage stops if it can't find
@@ -1463,7 +1463,7 @@ other spares and their tie nets are.
 
 Their cost, estimated before the build:
 
-- sinks: 27 more in a tile (0.6% of 4,277), 47 core_clk and 6 cfg_clk more
+- sinks: 27 more in a tile (0.6% of 4,277), 48 core_clk and 6 cfg_clk more
   at the top;
 - clock power: about 0.4 uW a flop at TT (the clock pin's share of 2.0's
   register power, 2.39 mW over 4,277 flops less data activity), about

@@ -126,7 +126,8 @@ set routing_adjustment 0.25
 # beside the register bank, since a new register bit takes a bank flop and
 # its core copy. The north strip's rows take two bands, the south strip's
 # one, and both span the die because the scan ports' buffers do. The centre
-# channel takes a cluster every 26 um.
+# channel takes a cluster every 26 um, and one more at its north end, which
+# the north strip's clusters leave 20 to 29 um away.
 set spare_kinds [dict replace $spare_kinds bank \
     [linsert [dict get $spare_kinds full] 1 flop_cfg]]
 set spare_clocks {flop core_clk flop_cfg cfg_clk}
@@ -136,7 +137,7 @@ set spare_grid {
     full {18 42 66 90 114 138 210 234 258 282} {341.8}
     bank {162 186} {341.8}
     full {16 42 68 94 120 146 172 198 224 250 276} {4.3}
-    full {149.48} {22 48 74 100 126 152 178 204 230 256 282 308}
+    full {149.48} {22 48 74 100 126 152 178 204 230 256 282 308 332}
 }
 set spare_distance_limit 20.0
 set decap_reserve 1.08
