@@ -165,7 +165,8 @@ equiv-placed-tile: $(TILE_DIR)/2_place.odb
 	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE_DIR)/2_place.v
 
 .PHONY: ci
-ci: function-tile function-top credit-latency ci-flow equiv-placed-tile place-top early-top check-floorplan-top
+ci: function-tile function-top credit-latency ci-flow check-spares-tile-placed equiv-placed-tile place-top early-top \
+    check-floorplan-top check-spares-top-placed
 
 # PICTURES OF THE ROUTED LEVELS
 .PHONY: picture-tile-routed
@@ -173,15 +174,16 @@ picture-tile-routed: $(TILE_DIR)/6_final.def
 	$(call run_picture,$(TILE_DIR)/6_final.def,,M1 M2 M3 M4 M5 M6,800,$(TILE_DIR)/edi_tile_final.png)
 
 include mk/top_backend.mk
+include mk/spares.mk
 include mk/verify.mk
 include mk/reports.mk
 include mk/credit_latency.mk
 
 # HAND-OFF VIEWS
-# The tile macro (LEF with opened pins, GDS, netlist, SPEF, Liberty by corner
-# and pin order) and the block (routed database and DEF, GDS with the tiles
-# merged, netlist, SPEF, SDC by mode and port order), in one folder with a
-# manifest of sizes and checksums.
+# The tile macro (LEF with opened pins, GDS, netlist, SPEF, Liberty by corner,
+# pin order and spare map) and the block (routed database and DEF, GDS with
+# the tiles merged, netlist, SPEF, SDC by mode, port order and spare map), in
+# one folder with a manifest of sizes and checksums.
 # The routed top was built against the tile views with opened pins, so both
 # targets call make again with those views, as make signoff does. With the
 # placed views every top stage would run again.
@@ -194,12 +196,14 @@ handoff_copies = edi_tile/edi_tile.lef:$(TOP_TILE_VIEWS)/edi_tile.lef \
                  edi_tile/edi_tile.spef:$(TILE_DIR)/6_final.spef \
                  $(foreach corner,$(TILE_CORNERS),edi_tile/edi_tile_$(corner).lib:$(call top_tile_lib,$(corner))) \
                  edi_tile/edi_tile_pins.csv:$(TILE_PINS) \
+                 edi_tile/edi_tile_spares.csv:$(TILE_SPARE_MAP) \
                  edi_top/edi_top.odb:$(TOP_DIR)/6_final.odb \
                  edi_top/edi_top.def:$(TOP_DIR)/6_final.def \
                  edi_top/edi_top.gds:$(TOP_DIR)/6_final.gds \
                  edi_top/edi_top.v:$(TOP_DIR)/6_final.v \
                  edi_top/edi_top.spef:$(TOP_DIR)/6_final.spef \
-                 edi_top/edi_top_pins.csv:$(TOP_PINS)
+                 edi_top/edi_top_pins.csv:$(TOP_PINS) \
+                 edi_top/edi_top_spares.csv:$(TOP_SPARE_MAP)
 handoff_sdc = $(HANDOFF_DIR)/edi_top/edi_top_$(1).sdc
 HANDOFF_FILES = $(foreach copy,$(handoff_copies),$(HANDOFF_DIR)/$(firstword $(subst :, ,$(copy)))) \
                 $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode)))
@@ -273,7 +277,8 @@ handoff-checks: $(addprefix handoff-check-sdc_,$(HANDOFF_MODES))
 # command at each level, then the project's own checks. Every part runs, and
 # the target fails if any part failed.
 # The top is built against the routed tile's views with the pins opened.
-SIGNOFF_PARTS = signoff-tile check-tile scan-tile reset-xcheck credit-latency signoff-top check-top scan-top handoff check-handoff
+SIGNOFF_PARTS = signoff-tile check-tile check-spares-tile scan-tile reset-xcheck credit-latency signoff-top check-top \
+                check-spares-top scan-top handoff check-handoff
 
 .PHONY: signoff
 signoff:
