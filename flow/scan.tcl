@@ -191,7 +191,8 @@ proc clock_driver {iterm} {
 }
 
 # The flop that the net feeds through its scan input, and the net at that
-# pin. Repairs may have put buffers between them, on this or other loads.
+# pin. Repairs may have put buffers or inverter pairs between them, on this
+# or other loads.
 proc chain_next {net} {
     set nets [list $net]
     for {set step 0} {$step < 16} {incr step} {
@@ -203,7 +204,7 @@ proc chain_next {net} {
                 if {[[$iterm getMTerm] getName] eq "SI"} {
                     return [list $inst $net]
                 }
-                if {[string match BUF* [[$inst getMaster] getName]]} {
+                if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
                     set output [[$inst findITerm Y] getNet]
                     if {$output ne "NULL"} {
                         lappend next $output
@@ -215,6 +216,66 @@ proc chain_next {net} {
         set nets $next
     }
     return {}
+}
+
+# whether a net reaches the port through buffers and inverters alone
+proc reaches_port {net port} {
+    set nets [list $net]
+    for {set step 0} {$step < 16 && [llength $nets]} {incr step} {
+        set next {}
+        foreach net $nets {
+            if {$port in [lmap bterm [$net getBTerms] { $bterm getName }]} {
+                return 1
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} {
+                        lappend next $output
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# A flop behind a clock gate arrives later than the ungated leaves, so the
+# chain ends avoid it: the first and last flop of a chain are port registers,
+# whose arrivals the hop budget holds to a window.
+proc behind_clock_gate {flop} {
+    set inst [clock_driver [$flop findITerm CLK]]
+    for {set step 0} {$inst ne "NULL" && $step < 32} {incr step} {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set input [lindex [lmap iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {A CLK}} continue
+            set iterm
+        }] 0]
+        if {$input eq ""} break
+        set inst [clock_driver $input]
+    }
+    return 0
+}
+
+proc ends_ungated {flops} {
+    set free [lmap flop $flops { expr {![behind_clock_gate $flop]} }]
+    set first [lsearch $free 1]
+    set last [lsearch -all $free 1]
+    if {$first < 0} {
+        return $flops
+    }
+    set last [lindex $last end]
+    set head [lindex $flops $first]
+    set tail [lindex $flops $last]
+    set middle [lmap flop $flops { if {$flop eq $head || $flop eq $tail} continue; set flop }]
+    if {$head eq $tail} {
+        return [concat [list $head] $middle]
+    }
+    return [concat [list $head] $middle [list $tail]]
 }
 
 proc order_chain_by_leaf {flops avoid_last} {
@@ -246,7 +307,7 @@ proc order_chain_by_leaf {flops avoid_last} {
             lappend ordered {*}$members
         }
     }
-    return [end_on_allowed $ordered $avoid_last]
+    return [end_on_allowed [ends_ungated $ordered] $avoid_last]
 }
 
 proc reorder_chains_by_leaf {in_names out_names {avoid_last ""}} {
@@ -272,6 +333,9 @@ proc reorder_chains_by_leaf {in_names out_names {avoid_last ""}} {
         set end_net $net
         if {[llength $flops] < 2} {
             error "scan order: $in_name reaches [llength $flops] flops"
+        }
+        if {![reaches_port $end_net $out_name]} {
+            error "scan order: the chain from $in_name stops at [[lindex $flops end] getName] after [llength $flops] flops, short of $out_name"
         }
 
         # The scan output hangs on the old last flop, as a port or through
