@@ -299,11 +299,14 @@ Spare-cell map
 Both levels carry spare cells in their base layers for metal-only ECOs. They
 stand in clusters of two adjacent rows, each with one cell of every spare
 type of its kind and one TIELOx1 tie cell, and every spare and tie is FIXED.
-The tile has 39 clusters and the top 47, with 678 and 852 cells, ties
-included (run r26). ``make spare-maps`` writes one map per level from its
-routed DEF, build/edi_tile/edi_tile_spares.csv and
-build/edi_top/edi_top_spares.csv, with one row per spare and tie cell,
-sorted by cluster and then by instance.
+The tile has 42 clusters and the top 48, with 726 and 870 cells, ties
+included (run r28). The hand-off holds one map per level,
+edi_tile/edi_tile_spares.csv and edi_top/edi_top_spares.csv, listed in the
+manifest. ``make spare-maps`` writes them from the routed DEFs, with one row
+per spare and tie cell, sorted by cluster and then by instance. The tile's
+gate clusters hold the x1 drives of the two-input and complex gates, the
+full clusters the xp5 and xp33 drives (doc/plan.rst, Release 2.1, gives the
+mix and the setup cost of a fix at each distance).
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +345,12 @@ A metal fix uses the cells as follows:
   already. Its SI and SE stay tied and it is in no scan chain, so a flop
   taken into use is not scanned.
 - The clock gate's CLK, ENA and SE are all on the tie net, so a fix that
-  uses it moves CLK onto a tree net as well.
+  uses it moves CLK onto a tree net as well. Its clock-to-output (about
+  32 ps at SS for 2 fF) falls on the registers behind it. In the tile that
+  fits one or two flops within the skew limit. At the top it would put a
+  core_clk register outside the tile flop window, so there a new core_clk
+  enable goes through a spare AND2 or OR2 on an existing gate's enable, and
+  the spare clock gate serves cfg_clk registers.
 - Decap cells (decap_<n>) fill about half of the tile's free sites and
   three quarters of the top's. They cannot be used as logic.
 
