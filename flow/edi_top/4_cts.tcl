@@ -94,9 +94,12 @@ foreach iterm $tile_pins {
 # REGISTER TREE
 # The platform prices clock wires at 51 ohm/um, while the tree is routed on
 # M4 to M7 (M5 has 19), so the estimate takes M5. The skew limit goes to the
-# layout tool's own tree builder through its hook.
+# layout tool's own tree builder through its hook. Leaves are bounded in
+# sinks and in span, because a gated branch's leaf spread over 37 um of the
+# north strip gave its far registers 61.8 ps of clock slew at TT (limit 60).
 set_wire_rc -clock -layer M5
-set clock_tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers]
+set clock_tree_options [list -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+    -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter]
 if {![run_hook clock_tree]} {
     clock_tree_synthesis {*}$clock_tree_options
 }

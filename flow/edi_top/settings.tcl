@@ -80,6 +80,8 @@ set clock_port core_clk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_tree_skew 10
+set clock_leaf_sinks 16
+set clock_leaf_diameter 20
 set trunk_buffer BUFx12_ASAP7_75t_L
 set tap_buffer BUFx8_ASAP7_75t_L
 set trunk_groups {4 2}
