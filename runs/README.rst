@@ -366,6 +366,51 @@ A dash means that the stage did not produce the figure.
      - as r21
      - 0
      - 3,044.5
+   * - r27
+     - 533db1a
+     - edi_tile
+     - release 2.1: spares at the floorplan, decap before routing;
+       detailed placement; routing; sign-off (all checks but record)
+     - +31.9; +15.9; -
+     - 0
+     - -
+     - 0
+     - 0
+     - 3,114.6
+   * - r27
+     - 16e0b35
+     - edi_top
+     - detailed routing and clock balance (window missed by 1.3 ps at FF,
+       not signed off)
+     - +39.8 (flow estimate)
+     - 0
+     - +5.3 (flow estimate)
+     - 0
+     - -
+     - -
+   * - r28
+     - d10654b
+     - both
+     - reviewed spare plan; tile SIGNOFF PASS with two own checks failed
+       (scan chain 7 cut, port register window 19.1 ps); top sign-off
+       stopped before drc
+     - tile +25.3, top +73.8 (flow estimate)
+     - 0
+     - tile +7.9 (FF)
+     - 0
+     - 0
+     - 3,125.2
+   * - r29
+     - b4a1081
+     - both
+     - scan order mended; tile SIGNOFF PASS and every own check passed;
+       top sign-off failed clocks (slew 61.8 ps at TT)
+     - tile +26.7, top +77.8
+     - 0
+     - tile +9.1, top +2.3 (FF)
+     - 0
+     - 0
+     - 3,124.7 (top 3,358.2)
 
 Records:
 
@@ -406,5 +451,14 @@ Records:
 - r24_gap_and_views.rst: the 1.1 gap at 833.3 ps by register group, the
   hop terms at FF, the 2.0 tile models against 1.2's, and DRC on two more
   draws of the top
+- r25_credit_latency.rst: the latency of samples held for result credits,
+  in a bench of its own with credits withheld
+- r26_spare_check.rst: the spare check on the first 2.1 layouts, and its
+  failures on mutated copies
+- r27_first_build.rst: the first build of release 2.1 and what stopped it
+- r28_reviewed_build.rst: the build after the plan's review, with a cut scan
+  chain and a chain-end window miss
+- r29_scan_order_build.rst: the mended scan order, and the top's clock slew
+  miss
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
