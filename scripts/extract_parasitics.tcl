@@ -21,3 +21,13 @@ foreach {-> layer value} $cuts {
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(EXTRACT_SPEF)
+
+# The header's date is blanked, as the layout tool writes it, so that a
+# rebuild gives the same file.
+set file [open $::env(EXTRACT_SPEF)]
+set text [read $file]
+close $file
+regsub -line {^\*DATE ".*"$} $text {*DATE ""} text
+set file [open $::env(EXTRACT_SPEF) w]
+puts -nonewline $file $text
+close $file
