@@ -358,6 +358,39 @@ The spares of each level are held to the floorplan's record of them on the
 placed and the routed layout (``make check-spares-tile-placed``,
 ``check-spares-tile``, ``check-spares-top-placed`` and ``check-spares-top``).
 
+Release 2.1 views
+-----------------
+
+Release 2.1 is release 2.0 with spare cells and decap in the base layers of
+both levels (run r30). For the chip team:
+
+- Pins, pin order, outlines, port budgets, clock targets, latency and
+  throughput are those of 2.0, and the RTL is unchanged.
+- Each level's netlist holds the spare cells (spare_cNN_type) and their tie
+  cells (spare_cNN_tie, nets spare_cNN_low), 726 in each tile and 870 in
+  the top's own cells. The spare flops are sinks of their clock trees and
+  stand outside the scan chains, and scan patterns see no change. The
+  hand-off's spare maps list every spare with its master, site and tie net
+  (Spare-cell map, above).
+- Decap (decap_N, the kit's DECAP cells) stands in the GDS and the DEF and
+  is left out of the netlists, as fillers and taps are: 995.2 um2 in each
+  tile and 5,510.8 um2 in the top's rows.
+- Power at TT on the locked workloads is 101.783 mW for the block (2.0:
+  100.306 mW) and 6.029 mW a tile (5.955 mW), of which the spare cells take
+  0.710 mW over the block, nearly all in the spare flops' clock pins. Decap
+  has no power view and is not counted. Static IR drop is 1.15% on VDD and
+  1.28% on VSS at the block, 0.25% and 0.28% in the tile.
+- The tile was placed and routed again, so its models' port arcs moved
+  against 2.0's (at 20 ps and 4 fF, SS: setup -33.0 to +60.4 ps, hold
+  -54.4 to +40.5 ps, clock to output -63.1 to +43.7 ps). The models lie
+  within 1.3 ps of the routed tile at every port, and the block signed off
+  with them.
+- The top's registers sit 2.0 ps inside the early end of the tile flop
+  window at SS and 2.0 ps inside the late end at FF, so the clock root's
+  latency and skew at the block's clock pin should be held as for 2.0.
+- The routed databases rebuild byte for byte from the release commit: two
+  builds gave the same checksum for every file of the manifest (r31).
+
 Release 2.0 views
 -----------------
 

@@ -1,29 +1,29 @@
 name,figure,value
 edi_tile,bench_tile_latency_clocks,22
 edi_tile,bench_tile_latency_from_beat_clocks,26
-edi_tile,cell_area_um2,3044.46
+edi_tile,cell_area_um2,3124.71
 edi_tile,core_area_um2,5173.45
 edi_tile,die_area_um2,5266.53
 edi_tile,excepted_endpoints,0
 edi_tile,exceptions,4
-edi_tile,hold_slack_ns,0.005795
+edi_tile,hold_slack_ns,0.00905
 edi_tile,period_ns,0.8333
-edi_tile,power_mw,5.95511
-edi_tile,setup_slack_ns,0.023231
+edi_tile,power_mw,6.0292
+edi_tile,setup_slack_ns,0.026659
 edi_tile,synth_cells,19813
 edi_tile,timed_endpoints,17732
-edi_tile,wire_length_um,96971
+edi_tile,wire_length_um,98577.9
 edi_top,bench_samples_per_kcycle,4000
-edi_top,cell_area_um2,3244.82
+edi_top,cell_area_um2,3372.78
 edi_top,core_area_um2,106401
 edi_top,die_area_um2,106563
 edi_top,excepted_endpoints,702
 edi_top,exceptions,20
-edi_top,hold_slack_ns,0.004949
+edi_top,hold_slack_ns,0.008649
 edi_top,max_delays_ns,3.8333
 edi_top,period_ns,0.8333
-edi_top,power_mw,100.306
-edi_top,setup_slack_ns,0.078235
+edi_top,power_mw,101.783
+edi_top,setup_slack_ns,0.068493
 edi_top,synth_cells,13402
 edi_top,timed_endpoints,34264
-edi_top,wire_length_um,179171
+edi_top,wire_length_um,182377
