@@ -411,6 +411,29 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,124.7 (top 3,358.2)
+   * - r30
+     - ed8f816
+     - both
+     - clean make signoff of release 2.1, SIGNOFF PASS at edi_tile and
+       edi_top, every own check passed; a second build gave the same
+       layouts
+     - tile +26.7, top +68.5
+     - 0
+     - tile +9.1, top +8.6
+     - 0
+     - 0
+     - 3,124.7 (top 3,372.8)
+   * - r31
+     - fc471a1
+     - both
+     - release runs on r30's build (PASS at both levels), DRC on further
+       draws, hand-off manifests of two builds equal
+     - as r30
+     - 0
+     - as r30
+     - as r30
+     - 0
+     - as r30
 
 Records:
 
@@ -460,5 +483,7 @@ Records:
   chain and a chain-end window miss
 - r29_scan_order_build.rst: the mended scan order, and the top's clock slew
   miss
+- r30_clean_signoff.rst: make signoff from a clean clone for release 2.1,
+  the byte-for-byte rebuild, and r31, the release runs and DRC draws
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
