@@ -568,7 +568,7 @@ reference model.
      - serious
      - Spare flops are sinks of their domain's tree, with D, SI and SE tied
        and QN open, outside the chains. The stitcher, the leaf reordering
-       and the chain count leave spare_ cells out.
+       and the chain count leave ``spare_`` cells out.
      - scan-tile, scan-top and the floorplan check in CI
    * - 55
      - A fix through a spare 20 um away costs about 60 ps at SS (about 40 um

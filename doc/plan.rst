@@ -1457,7 +1457,7 @@ or taken off a leaf later moves that leaf's other registers by about 3 ps.
 
 D, SI and SE are on the cluster's tie net and QN is open, so a spare flop
 never shifts. It stays out of the chains: the stitcher, the leaf reordering
-and the floorplan check's chain count leave spare_ cells out. No spare flop
+and the floorplan check's chain count leave ``spare_`` cells out. No spare flop
 is dont_touch, because the tree builder stops on a dont_touch sink; the
 other spares and their tie nets are.
 
