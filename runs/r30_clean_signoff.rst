@@ -112,5 +112,12 @@ drc-windows-tile`` over the four output folders); not drawn: column 0 row 3,
 column 8 row 0, column 10 row 2 and column 11 row 3. The top's default draw
 covered 216 of its 1,080 windows.
 
+The top's four draws with seeds 1 to 4 ran side by side at one thread
+each, next to the release runs and CI, and went far slower than one draw at
+eight threads (1,440 s in r30). About 90 minutes in, each had judged about
+two thirds of its 216 windows, and the session ended before they finished,
+so they gave no verdict and are not counted. DRC of the top therefore rests
+on the default draw alone in 2.1.
+
 Not run: a spare rewired into a path and timed, ATPG on the spare cells'
 fault sites, and any DRC of our own on the windows that no draw covered.
