@@ -426,8 +426,9 @@ A dash means that the stage did not produce the figure.
    * - r31
      - fc471a1
      - both
-     - release runs on r30's build (PASS at both levels), DRC on further
-       draws, hand-off manifests of two builds equal
+     - release runs on r30's build (PASS at both levels), DRC on two
+       further draws of the tile (four of the top unfinished), hand-off
+       manifests of two builds equal
      - as r30
      - 0
      - as r30
