@@ -114,8 +114,8 @@ covered 216 of its 1,080 windows.
 
 The top's four draws with seeds 1 to 4 ran side by side at one thread
 each, next to the release runs and CI, and went far slower than one draw at
-eight threads (1,440 s in r30). About 90 minutes in, each had judged about
-two thirds of its 216 windows, and the session ended before they finished,
+eight threads (1,440 s in r30). After 110 minutes each had judged 176 to
+184 of its 216 windows, and the session ended before they finished,
 so they gave no verdict and are not counted. DRC of the top therefore rests
 on the default draw alone in 2.1.
 
