@@ -20,6 +20,13 @@ set draw {
     if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
         select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
     }
+    # named nets alone, over the cells, with every other wire left out
+    if {[info exists ::env(PICTURE_HIGHLIGHT_NETS)]} {
+        gui::set_display_controls "Nets/*" visible false
+        foreach pattern $::env(PICTURE_HIGHLIGHT_NETS) {
+            select -type Net -name $pattern -highlight 1
+        }
+    }
     save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 }
 gui::show $draw false
