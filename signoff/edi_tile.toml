@@ -3,8 +3,13 @@ design = "designs/edi_tile.json"
 
 [files]
 synth = "build/edi_tile/synth/edi_tile.v"
-def = "build/edi_tile/6_final.def"
-gds = "build/edi_tile/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+# The routed tile; the spare rewiring trial is judged with
+# -D layout=build/spare_trial/edi_tile.
+[vars]
+layout = "build/edi_tile"
 
 [[mode]]
 name = "func"
