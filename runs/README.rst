@@ -435,6 +435,18 @@ A dash means that the stage did not produce the figure.
      - as r30
      - 0
      - as r30
+   * - r33
+     - fb967b6
+     - edi_tile
+     - spare rewiring trial on a copy of r30's routed tile: ten spares
+       rewired into register inputs, 30 nets routed again, every base layer
+       kept (frozen check), paths timed
+     - +26.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 3,124.7
 
 Records:
 
@@ -486,5 +498,7 @@ Records:
   miss
 - r30_clean_signoff.rst: make signoff from a clean clone for release 2.1,
   the byte-for-byte rebuild, and r31, the release runs and DRC draws
+- r33_spare_trial.rst: ten spares rewired into register inputs of the routed
+  2.1 tile, the cost of each rewired path, and the sign-off of that copy
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
