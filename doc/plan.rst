@@ -1442,6 +1442,20 @@ an inverter, a buffer or a NAND2xp5 at 20 um, but not the AOI22, OAI22,
 XOR2, NOR2 or hold spares. The figures of the 2.1 build replace these in the
 run record.
 
+Measured after the release (r33, design review row 67). Ten spare buffers
+and hold cells were rewired into register data inputs on a copy of the
+routed 2.1 tile and timed on its extraction. The added wire was twice the
+distance, as above, but the delay was not the table's wherever the path ends
+in one of the tile's weakest drivers, which feed most register data inputs
+(INVxp33 and OAI22xp33 drive 2,155 of 3,028 such inputs with 150 ps or more
+of slack): a BUFx2 spare at 12 um cost 69 and 104 ps behind an INVxp33 and a
+hold cell 94 to 109 ps, against 36 ps for a BUFx2 spare behind a BUFx2
+driver. The column of fixes that each group can take above therefore holds
+only for drivers as strong as the INVx1 that the table assumes (the BUFx2
+driver came out within it); a metal ECO times each
+rewire with its own driver on the routed database (``make spare-trial``
+shows how) and may take the signal from a stronger node upstream.
+
 Spare flops
 ~~~~~~~~~~~
 
