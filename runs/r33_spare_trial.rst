@@ -175,8 +175,10 @@ trial's layout (signoff/edi_tile_trial.toml includes signoff/edi_tile.toml
 and sets a [frozen] start at the routed tile with keep = ports, pins,
 pin_order, outline, base_layers, clock_tree and logic), 3 threads, 957 s.
 Every check passed but the record check, which asks for a recorded row of
-each configuration before it can compare; the run was then repeated with
---record and its rows committed (see below).
+each configuration before it can compare. The run was then repeated with
+--record (3 threads, 887 s): SIGNOFF PASS edi_tile_trial, 28 passed, the
+record written and not compared, with the same figures; its rows for
+edi_tile_trial are in runs/signoff.csv.
 
 .. code-block:: text
 
@@ -187,6 +189,8 @@ each configuration before it can compare; the run was then repeated with
     PASS  drc          0 judged markers, 15,703 stock markers
     PASS  slack        30 of 30 items passed
     ERROR record       runs/signoff.csv has no row for edi_tile_trial: run once with --record, and commit it
+    (run with --record)
+    SIGNOFF PASS edi_tile_trial: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1

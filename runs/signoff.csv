@@ -13,6 +13,20 @@ edi_tile,setup_slack_ns,0.026659
 edi_tile,synth_cells,19813
 edi_tile,timed_endpoints,17732
 edi_tile,wire_length_um,98577.9
+edi_tile_trial,bench_tile_latency_clocks,22
+edi_tile_trial,bench_tile_latency_from_beat_clocks,26
+edi_tile_trial,cell_area_um2,3124.71
+edi_tile_trial,core_area_um2,5173.45
+edi_tile_trial,die_area_um2,5266.53
+edi_tile_trial,excepted_endpoints,0
+edi_tile_trial,exceptions,4
+edi_tile_trial,hold_slack_ns,0.009058
+edi_tile_trial,period_ns,0.8333
+edi_tile_trial,power_mw,6.03137
+edi_tile_trial,setup_slack_ns,0.026669
+edi_tile_trial,synth_cells,19813
+edi_tile_trial,timed_endpoints,17732
+edi_tile_trial,wire_length_um,98806
 edi_top,bench_samples_per_kcycle,4000
 edi_top,cell_area_um2,3372.78
 edi_top,core_area_um2,106401
