@@ -435,6 +435,17 @@ A dash means that the stage did not produce the figure.
      - as r30
      - 0
      - as r30
+   * - r32
+     - fc471a1
+     - edi_top
+     - DRC on four further draws of r30's top (seeds 1 to 4), each PASS;
+       621 of 1,080 windows over five draws
+     - as r30
+     - 0
+     - as r30
+     - as r30
+     - 0
+     - as r30
    * - r33
      - fb967b6
      - edi_tile
@@ -498,6 +509,7 @@ Records:
   miss
 - r30_clean_signoff.rst: make signoff from a clean clone for release 2.1,
   the byte-for-byte rebuild, and r31, the release runs and DRC draws
+- r32_top_drc_draws.rst: DRC of the 2.1 top on four further draws
 - r33_spare_trial.rst: ten spares rewired into register inputs of the routed
   2.1 tile, the cost of each rewired path, and the sign-off of that copy
 

@@ -116,8 +116,9 @@ The top's four draws with seeds 1 to 4 ran side by side at one thread
 each, next to the release runs and CI, and went far slower than one draw at
 eight threads (1,440 s in r30). After 110 minutes each had judged 176 to
 184 of its 216 windows, and the session ended before they finished,
-so they gave no verdict and are not counted. DRC of the top therefore rests
-on the default draw alone in 2.1.
+so they gave no verdict and are not counted. They ran again, two at a time
+at six cores each, and passed (r32: 0 judged markers in each, 621 of the
+top's 1,080 windows over five draws).
 
 Not run: a spare rewired into a path and timed, ATPG on the spare cells'
 fault sites, and any DRC of our own on the windows that no draw covered.
