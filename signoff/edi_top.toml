@@ -3,14 +3,17 @@ design = "design.json"
 
 [files]
 synth = "build/edi_top/synth/edi_top.v"
-def = "build/edi_top/6_final.def"
-gds = "build/edi_top/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # The top is built against the routed tile's views with its pins opened in
 # the LEF's blockage. The early run takes the placed tile's views instead:
 # -D tile_views=build/edi_tile/place_views
+# The routed top; the spare rewiring trial is judged with
+# -D layout=build/spare_trial/edi_top.
 [vars]
 tile_views = "build/edi_top/tile_views"
+layout = "build/edi_top"
 
 [[macro]]
 name = "edi_tile"

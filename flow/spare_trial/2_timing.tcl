@@ -1,13 +1,18 @@
 source flow/common.tcl
-source flow/edi_tile/settings.tcl
-source flow/edi_tile_trial/trial.tcl
+foreach settings $::env(TRIAL_SETTINGS) {
+    source $settings
+}
+source flow/spare_trial/trial.tcl
 
 # TIMING OF THE REWIRED PATHS
 # Each case's register, timed on the trial's extraction as the start was in
 # the rewiring stage: setup at SS, hold at FF, and the routed length of the
 # two nets that now run from the driver through the spare.
 set ::clock_tree_built 1
-load_stage 6_final
+read_db $results/6_final.odb
+trial_graph
+read_constraints $::env(FLOW_SDC)
+source $platform/setRC.tcl
 load_fast_corner
 read_spef $results/6_final.spef
 set block [ord::get_db_block]

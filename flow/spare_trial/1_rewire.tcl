@@ -1,9 +1,11 @@
 source flow/common.tcl
-source flow/edi_tile/settings.tcl
-source flow/edi_tile_trial/trial.tcl
+foreach settings $::env(TRIAL_SETTINGS) {
+    source $settings
+}
+source flow/spare_trial/trial.tcl
 
 # SPARE REWIRING TRIAL
-# A metal-only change on the routed tile: spare buffers are put into the data
+# A metal-only change on a routed level: spare buffers are put into the data
 # inputs of registers, at chosen distances, and only the touched nets are
 # routed again. A buffer leaves the function as it is, so the trial is judged
 # by the same sign-off as the tile, with every base layer frozen. Each case
@@ -14,6 +16,7 @@ source flow/edi_tile_trial/trial.tcl
 # room for the detour.
 set ::clock_tree_built 1
 read_db $::env(TRIAL_START).odb
+trial_graph
 read_constraints $::env(FLOW_SDC)
 source $platform/setRC.tcl
 load_fast_corner
@@ -45,10 +48,20 @@ foreach inst [$block getInsts] {
     if {[llength $terms] != 2 || [llength [$net getBTerms]] != 0} continue
     set driver [lindex [lsearch -all -inline -not -exact $terms $data] 0]
     if {![$driver isOutputSignal] || [string match spare_* [[$driver getInst] getName]]} continue
-    if {[get_property [get_pins $name/D] slack_max] < $min_slack} continue
+    # constrained both ways: an input under a timing exception has no
+    # finite hold slack
+    set pin [get_pins $name/D]
+    if {[get_property $pin slack_max] < $min_slack || [get_property $pin slack_max] > 1e6 ||
+        [get_property $pin slack_min] > 1e6} continue
     lappend candidates [list $inst $driver $net]
 }
 puts "trial: [llength $candidates] candidate registers with setup slack of $min_slack ps or more"
+set drivers {}
+foreach candidate $candidates {
+    dict incr drivers [[[[lindex $candidate 1] getInst] getMaster] getName]
+}
+set drivers [lsort -stride 2 -index 1 -integer -decreasing $drivers]
+puts "trial: their drivers, most used first: [lrange $drivers 0 11]"
 
 # spares by type, named spare_<cluster>_<type>
 set spares {}
@@ -120,7 +133,7 @@ close $file
 # the global router, which starts with guides for every net, routes them
 # again.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment $signal_layers 0.25
 global_route
 global_route -start_incremental
 set touched {}

@@ -1,5 +1,13 @@
 # SPARE REWIRING TRIAL
-# Shared by the rewiring and timing stages.
+# Shared by the rewiring and timing stages, at either level.
+
+# At the top the timing graph is built before the SDC is read, as in
+# load_top_stage, so that the tile models' notes stay out of the SDC's log.
+proc trial_graph {} {
+    if {$::env(TRIAL_LEVEL) eq "edi_top"} {
+        report_tns
+    }
+}
 
 # slack and arrival of the worst path into a pin, in the libraries' ps, and
 # the arrivals at the pins named on that path
