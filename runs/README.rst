@@ -458,6 +458,18 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,124.7
+   * - r34
+     - 3d6b8e8
+     - edi_top
+     - spare rewiring trial on a copy of r30's routed top: six spares
+       rewired, 18 nets routed again, every base layer kept (frozen check),
+       paths timed
+     - +68.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 3,372.8
 
 Records:
 
@@ -512,5 +524,6 @@ Records:
 - r32_top_drc_draws.rst: DRC of the 2.1 top on four further draws
 - r33_spare_trial.rst: ten spares rewired into register inputs of the routed
   2.1 tile, the cost of each rewired path, and the sign-off of that copy
+- r34_spare_trial_top.rst: the same trial at the top, with six spares
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.

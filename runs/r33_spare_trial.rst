@@ -7,23 +7,25 @@ driver, and no spare had been rewired into a path (design review row 58).
 This run rewires spares on a copy of the routed 2.1 tile and times the
 result. It is a trial, not a release: no release view changes.
 
-``make spare-trial`` (4 threads) starts from the routed
-tile of r30 (build/edi_tile/6_final.odb and its SPEF; release 2.1) and runs
-flow/edi_tile_trial/1_rewire.tcl. For each case, a spare type and a
-distance d, it takes the register whose data net has one driver and one
-load, at least 150 ps of setup slack at SS, and the driver-to-spare-to-
-register detour nearest 2 d, and puts the spare between driver and register.
-A buffer or hold cell leaves the function as it is. The spare loses its tie
-and its dont_touch, the driver's net, the new net and the spare's tie net
-lose their wires, and only those 30 nets are routed again (incremental
-global route, then the detailed router: 4 violations after its first
-pass, 1 after the second, none after the third). The tile's own finish stage then writes the final
-views (the fill was in place, so it adds none), and
-flow/edi_tile_trial/2_timing.tcl times each register again on the trial's
-own extraction. The stages took 22 s. Run again after their shared
-procedure moved into flow/edi_tile_trial/trial.tcl (fb967b6), the rewiring
-stage gave the same database byte for byte and the same timing table, so the
-finish was not redone.
+``make spare-trial`` (4 threads) starts from the routed tile of r30
+(build/edi_tile/6_final.odb and its SPEF; release 2.1) and runs
+flow/edi_tile_trial/1_rewire.tcl (now flow/spare_trial/1_rewire.tcl). For
+each case, a spare type and a distance d, it takes the register whose data
+net has one driver and one load, at least 150 ps of setup slack at SS, and
+the driver-to-spare-to-register detour nearest 2 d, and puts the spare
+between driver and register. A buffer or hold cell leaves the function as it
+is. The spare loses its tie and its dont_touch, the driver's net, the new
+net and the spare's tie net lose their wires, and only those 30 nets are
+routed again (incremental global route, then the detailed router: 4
+violations after its first pass, 1 after the second, none after the third).
+The tile's own finish stage then writes the final views (the fill was in
+place, so it adds none), and flow/edi_tile_trial/2_timing.tcl (now
+flow/spare_trial/2_timing.tcl) times each register again on the trial's own
+extraction. The stages took 22 s. Run again after their shared procedure
+moved into flow/edi_tile_trial/trial.tcl (fb967b6), the rewiring stage gave
+the same database byte for byte and the same timing table, so the finish was
+not redone. Moved to flow/spare_trial and made to serve the top too (3d6b8e8),
+it gave the same database byte for byte again.
 
 .. image:: r33_edi_tile_trial.png
    :width: 700
@@ -144,12 +146,13 @@ build/spare_trial/edi_tile/trial_timing.csv.
      - +26.9 to +59.9 ps
 
 The added wire came out within 1 um of twice the case's distance in every
-case, as the plan takes it. The delay did not follow the plan's table. With a BUFx2 driving it, a
-BUFx2 spare at 12 um cost 36 ps, within the plan's 43 ps for an INVx1
-spare at 12 um. With the drivers that feed most register data inputs, it
-cost about twice as much: of the 3,028 candidate registers (one driver, one
-load, 150 ps or more of slack), 1,519 are driven by an INVxp33 and 636 by
-an OAI22xp33, and with those a BUFx2 at 12 um cost 69 and 104 ps and a
+case, as the plan takes it. The delay did not follow the plan's table.
+With a BUFx2 driving it, a BUFx2 spare at 12 um cost 36 ps, within the
+plan's 43 ps for an INVx1 spare at 12 um. With the drivers that feed most
+register data inputs, it cost about twice as much: of the 3,025 candidate
+registers (one driver, one load, 150 ps or more of slack, a hold path),
+1,511 are driven by an INVxp33 and 632 by an OAI22xp33 (the rewiring
+stage's log, as counted at 3d6b8e8), and with those a BUFx2 at 12 um cost 69 and 104 ps and a
 hold cell at 12 um 94 and 109 ps, against the plan's 60 ps for the hold
 cell. The excess is the driver: an xp33 gate under 25 um of wire and a
 spare's input slows by 28 to 58 ps (the BUFx2 of case 10 by 6 ps), and its

@@ -41,3 +41,17 @@ edi_top,setup_slack_ns,0.068493
 edi_top,synth_cells,13402
 edi_top,timed_endpoints,34264
 edi_top,wire_length_um,182377
+edi_top_trial,bench_samples_per_kcycle,4000
+edi_top_trial,cell_area_um2,3372.78
+edi_top_trial,core_area_um2,106401
+edi_top_trial,die_area_um2,106563
+edi_top_trial,excepted_endpoints,702
+edi_top_trial,exceptions,20
+edi_top_trial,hold_slack_ns,0.008649
+edi_top_trial,max_delays_ns,3.8333
+edi_top_trial,period_ns,0.8333
+edi_top_trial,power_mw,101.784
+edi_top_trial,setup_slack_ns,0.068491
+edi_top_trial,synth_cells,13402
+edi_top_trial,timed_endpoints,34264
+edi_top_trial,wire_length_um,182581
