@@ -17,8 +17,8 @@ limits and the plan alone, and rows 53 and on from the reviews of the
 release 2.1 plan (spare cells and decap): rows 53 to 56 from the review of
 the first draft, before the plan was written, and the rest from a review of
 the plan's Release 2.1 section as written, made before the first routed
-build of 2.1, but row 67, which a spare rewiring trial on the routed 2.1
-tile found after the release (r33).
+build of 2.1, but row 67, which spare rewiring trials on the routed 2.1
+levels found after the release (r33, r34).
 
 Tile bench runs are named by their case and row (for example case=workload
 row=0), and top bench runs by their test and case (for example test=workload
@@ -692,16 +692,20 @@ reference model.
      - A spare rewiring trial on a copy of the routed 2.1 tile (r33) found
        the plan's cost table (row 58, an INVx1 driver with a 40 ps edge)
        short by about half wherever the path ends in one of the tile's
-       weakest drivers, which feed 2,155 of the 3,028 register data inputs
+       weakest drivers, which feed 2,143 of the 3,025 register data inputs
        with 150 ps or more of slack: a BUFx2 spare at 12 um cost 69 and
        104 ps behind an INVxp33 and a hold cell 94 to 109 ps, against 36 ps
        behind a BUFx2 driver. The driver slows by 28 to 58 ps under 25 um of
-       wire, and its slower edge slows the spare.
+       wire, and its slower edge slows the spare. The same trial at the top
+       (r34) gave 90 and 98 ps for a BUFx2 spare at 20 um behind an INVxp33
+       and an OAI22xp33 and 48 ps behind a BUFx2, where the table has the
+       top's worst path taking a buffer at 20 um.
      - serious
      - No change to the base layers of 2.1. The plan states the measured
        costs beside its table and asks a metal ECO to time each rewire with
        its own driver on the routed database (make spare-trial), or to take
        the signal from a stronger node. The README lists the register groups
        at +43 to +57 ps as able to take a fix only with a strong driver.
-     - spare rewiring trial r33 (ten rewired paths timed at SS and FF, and
-       the sign-off command's frozen check with every base layer kept)
+     - spare rewiring trials r33 (tile, ten rewired paths) and r34 (top,
+       six), each path timed at SS and FF, and the sign-off command's frozen
+       check with every base layer kept at both levels

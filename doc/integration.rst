@@ -356,11 +356,13 @@ A metal fix uses the cells as follows:
 - A fix costs more than the plan's table behind a weak driver. In a trial
   on a copy of the routed tile (r33), a BUFx2 spare at 12 um added 69 and
   104 ps at SS behind an INVxp33, the driver of most register data inputs,
-  and 36 ps behind a BUFx2; a hold cell at 12 um added 94 to 109 ps. Time
-  each rewire with its own driver on the routed database. The same trial
-  showed that such a rewire keeps every base layer: the sign-off command's
-  frozen check found the cells, their places, the fill and the clock tree
-  unchanged, with only the touched nets routed again.
+  and 36 ps behind a BUFx2; a hold cell at 12 um added 94 to 109 ps. At the
+  top (r34) a BUFx2 spare at 20 um added 90 and 98 ps behind weak drivers
+  and 48 ps behind a BUFx2. Time each rewire with its own driver on the
+  routed database. The same trials showed that such a rewire keeps every
+  base layer: the sign-off command's frozen check found the cells, their
+  places, the fill and the clock tree unchanged, with only the touched nets
+  routed again.
 
 The spares of each level are held to the floorplan's record of them on the
 placed and the routed layout (``make check-spares-tile-placed``,

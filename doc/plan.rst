@@ -1447,14 +1447,18 @@ and hold cells were rewired into register data inputs on a copy of the
 routed 2.1 tile and timed on its extraction. The added wire was twice the
 distance, as above, but the delay was not the table's wherever the path ends
 in one of the tile's weakest drivers, which feed most register data inputs
-(INVxp33 and OAI22xp33 drive 2,155 of 3,028 such inputs with 150 ps or more
+(INVxp33 and OAI22xp33 drive 2,143 of 3,025 such inputs with 150 ps or more
 of slack): a BUFx2 spare at 12 um cost 69 and 104 ps behind an INVxp33 and a
 hold cell 94 to 109 ps, against 36 ps for a BUFx2 spare behind a BUFx2
 driver. The column of fixes that each group can take above therefore holds
 only for drivers as strong as the INVx1 that the table assumes (the BUFx2
-driver came out within it); a metal ECO times each
-rewire with its own driver on the routed database (``make spare-trial``
-shows how) and may take the signal from a stronger node upstream.
+driver came out within it). At the top (r34) a BUFx2 spare at 20 um cost
+90 and 98 ps behind an INVxp33 and an OAI22xp33 and 48 ps behind a BUFx2,
+against the table's 60 ps for an INVx1, so the top's worst path takes a
+buffer at 20 um only behind a strong driver. A metal ECO times each rewire
+with its own driver on the routed database (``make spare-trial`` and
+``spare-trial-top`` show how) and may take the signal from a stronger node
+upstream.
 
 Spare flops
 ~~~~~~~~~~~
