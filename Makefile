@@ -179,6 +179,7 @@ include mk/verify.mk
 include mk/reports.mk
 include mk/credit_latency.mk
 include mk/spare_trial.mk
+include mk/eco.mk
 
 # HAND-OFF VIEWS
 # The tile macro (LEF with opened pins, GDS, netlist, SPEF, Liberty by corner,
