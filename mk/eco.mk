@@ -36,3 +36,10 @@ ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 .PHONY: function-top-eco
 function-top-eco: eco-src
 	signoff run -j $(CI_JOBS) signoff/edi_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top-eco
+
+# FOUR-STATE RESET
+# The patched top's RTL and reset bench, which reads the new ID.
+.PHONY: reset-xcheck-eco
+reset-xcheck-eco: VERIFY_DIR = $(ECO_DIR)/verify
+reset-xcheck-eco: eco-src
+	$(call run_xcheck,edi_top,$(ECO_TOP_RTL),$(ECO_SRC)/tests/reset/edi_top_reset.f)

@@ -52,10 +52,11 @@ scan-top: $(TOP_DIR)/6_final.v $(CELL_MODEL_DIR)/models.done
 XCHECK_TILE_RTL ?= $(TILE_RTL)
 XCHECK_TOP_RTL ?= $(TOP_RTL)
 
-# run_xcheck level, RTL
+# run_xcheck level, RTL, bench file list (tests/reset/LEVEL_reset.f if empty)
 define run_xcheck
 	@mkdir -p $(VERIFY_DIR)
-	@$(call sim_four_state,$(1)_reset_tb,tests/reset/$(1)_reset.f,$(2) +period_ns=$(CORE_PERIOD_NS)) > $(VERIFY_DIR)/reset_$(1).log 2>&1; status=$$?; \
+	@$(call sim_four_state,$(1)_reset_tb,$(or $(3),tests/reset/$(1)_reset.f),$(2) +period_ns=$(CORE_PERIOD_NS)) \
+	  > $(VERIFY_DIR)/reset_$(1).log 2>&1; status=$$?; \
 	  grep -E '^XCHECK|ERROR|Error' $(VERIFY_DIR)/reset_$(1).log | head -12; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(VERIFY_DIR)/reset_$(1).log
 endef
