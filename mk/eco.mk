@@ -43,3 +43,122 @@ function-top-eco: eco-src
 reset-xcheck-eco: VERIFY_DIR = $(ECO_DIR)/verify
 reset-xcheck-eco: eco-src
 	$(call run_xcheck,edi_top,$(ECO_TOP_RTL),$(ECO_SRC)/tests/reset/edi_top_reset.f)
+
+# PATCHED SYNTHESIS
+# The patched RTL, synthesized as the 2.1 top was. Its netlist is the
+# reference of the equivalence check; the layout's change is made by hand
+# from the plan.
+ECO_TOP_DIR = $(ECO_DIR)/edi_top
+ECO_TOP_SYNTH = $(ECO_TOP_DIR)/synth/edi_top.v
+
+$(eval $(call content_stamp,eco-synth-top,$(ECO_PATCH) $(TOP_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(KIT_SS_LIBS),$(DONT_USE) $(VT)))
+$(ECO_TOP_SYNTH): $(call stamp,eco-synth-top) $(ECO_SRC)/patched | $(SS_LIBS)
+	@mkdir -p $(@D)
+	$(call synth_env,edi_top,$(@D),$(TOP_FUNC_SDC),$(ECO_TOP_RTL),edi_tile) \
+	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+
+# START
+# The routed 2.1 top, built against the routed tile's opened views, must be
+# the released database before any ECO stage runs.
+ECO_START = $(TOP_DIR)/6_final
+ECO_START_SUM = eco/release_2_1_top.sha256
+
+$(ECO_TOP_DIR)/start.sha256: $(ECO_START).odb $(ECO_START_SUM)
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_START).odb | cut -d' ' -f1 > $@.part
+	@if cmp -s $@.part $(ECO_START_SUM); then mv $@.part $@; echo "eco start: $(ECO_START).odb is release 2.1's"; \
+	  else echo "eco start: $(ECO_START).odb is not release 2.1's ($$(cat $@.part))"; rm -f $@.part; exit 1; fi
+
+# ECO STAGES
+eco_inputs = $(FLOW_COMMON) $(TOP_SETTINGS) flow/edi_top_eco/settings.tcl $(TOP_FUNC_SDC) \
+             $(TOP_TILE_VIEWS)/edi_tile.lef $(call top_tile_lib,ss) $(call top_tile_lib,ff) flow/edi_top_eco/$(1).tcl
+eco_stage = $(call run_stage,$(ECO_TOP_DIR),flow/edi_top_eco/$(1).tcl,$(1),$(top_backend_env) $(2), \
+            $(TOP_TILE_VIEWS)/edi_tile.lef,$(call top_tile_lib,ss))
+
+$(eval $(call content_stamp,eco-netlist,$(ECO_TOP_DIR)/start.sha256 $(call eco_inputs,1_netlist)))
+$(addprefix $(ECO_TOP_DIR)/1_netlist,.odb .def _nets.txt _spares.csv) &: $(call stamp,eco-netlist) | $(FF_LIBS)
+	$(call eco_stage,1_netlist,ECO_START=$(ECO_START))
+
+# The router's result depends on its thread count, which is therefore fixed.
+ECO_ROUTE_THREADS = 4
+$(eval $(call content_stamp,eco-route,$(ECO_TOP_DIR)/1_netlist.def $(ECO_TOP_DIR)/1_netlist_nets.txt \
+  $(call eco_inputs,2_route),$(ECO_ROUTE_THREADS)))
+$(ECO_TOP_DIR)/2_route_changes.def: THREADS = $(ECO_ROUTE_THREADS)
+$(ECO_TOP_DIR)/2_route_changes.def: $(call stamp,eco-route) | $(FF_LIBS)
+	$(call eco_stage,2_route)
+
+$(eval $(call content_stamp,eco-splice,$(ECO_TOP_DIR)/2_route_changes.def scripts/def_splice.py $(call eco_inputs,2_splice)))
+$(ECO_TOP_DIR)/2_route.odb: $(call stamp,eco-splice) | $(FF_LIBS)
+	$(call eco_stage,2_splice)
+
+# FINISH
+# The 2.1 finish stage on the ECO's folder: the fill is already in place, so
+# it adds none, and it writes the final views and the GDS merged with the
+# routed 2.1 tile.
+ECO_TOP_FINAL = $(addprefix $(ECO_TOP_DIR)/6_final.,odb def v sdc spef gds)
+$(eval $(call content_stamp,eco-final,$(ECO_TOP_DIR)/2_route.odb $(call top_backend_inputs,6_finish) \
+  $(GDS_MERGE) $(TILE_DIR)/6_final.gds,$(VT)))
+$(ECO_TOP_FINAL) &: $(call stamp,eco-final)
+	$(call run_stage,$(ECO_TOP_DIR),flow/edi_top/6_finish.tcl,6_finish,$(top_backend_env) FLOW_ROUTED=2_route \
+	  FLOW_VT='$(VT)' FLOW_PYTHON=$(GDS_PYTHON) FLOW_GDS_MERGE=$(GDS_MERGE) FLOW_TILE_GDS=$(TILE_DIR)/6_final.gds, \
+	  $(TOP_TILE_VIEWS)/edi_tile.lef,$(call top_tile_lib,ss))
+
+# The routed top was built against the tile views with opened pins, so make
+# is called again with those, as for the hand-off. With the placed views
+# every 2.1 top stage would run again.
+.PHONY: eco-top eco-top-files
+eco-top:
+	@$(MAKE) --no-print-directory eco-top-files TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+eco-top-files: $(ECO_TOP_FINAL) $(ECO_TOP_SYNTH) eco-window-files
+
+# TOUCHED PATHS
+# Setup at SS and hold at FF through every changed net, in each mode, on the
+# ECO top and on the 2.1 top for comparison.
+ECO_EXTRA_ENDPOINTS = u_cfg.rdata_low[0]$$_SDFFE_PP0P_/D u_credit_return.credit_south$$_SDFF_PP0_/D
+eco_timing = $(call run_stage,$(ECO_TOP_DIR),flow/edi_top_eco/3_timing.tcl,3_timing_$(1)_$(2),$(top_backend_env) \
+             ECO_LAYOUT=$(3)/6_final ECO_SDC=constraints/edi_top_$(2).sdc ECO_NETS=$(ECO_TOP_DIR)/1_netlist_nets.txt \
+             ECO_EXTRA_ENDPOINTS='$(ECO_EXTRA_ENDPOINTS)' ECO_OUT=$(ECO_TOP_DIR)/paths_$(1)_$(2).csv, \
+             $(TOP_TILE_VIEWS)/edi_tile.lef,$(call top_tile_lib,ss))
+
+$(ECO_TOP_DIR)/paths_%.csv: $(ECO_TOP_FINAL) $(ECO_START).spef flow/edi_top_eco/3_timing.tcl | $(FF_LIBS)
+	$(call eco_timing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(if $(filter eco_%,$*),$(ECO_TOP_DIR),$(TOP_DIR)))
+
+.PHONY: eco-timing eco-timing-files
+eco-timing:
+	@$(MAKE) --no-print-directory eco-timing-files TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+eco-timing-files: $(foreach layout,eco base,$(foreach mode,func shift,$(ECO_TOP_DIR)/paths_$(layout)_$(mode).csv))
+	@for mode in func shift; do echo "mode $$mode: endpoint, setup at SS and hold at FF in 2.1, then in the ECO top (ps)"; \
+	  for layout in base eco; do tail -n +2 $(ECO_TOP_DIR)/paths_$${layout}_$$mode.csv | sort > $(ECO_TOP_DIR)/paths_$$layout.sorted; done; \
+	  join -t, -a2 -e - -o 0,1.2,1.3,2.2,2.3 $(ECO_TOP_DIR)/paths_base.sorted $(ECO_TOP_DIR)/paths_eco.sorted; done
+
+# CLOCK WINDOW GATE
+# New wire beside a clock net moves its sinks through coupling, and metal
+# alone cannot rebalance the tree. The top registers must stay inside the
+# tile flop window at every corner on the ECO's own extraction, and neither
+# margin may move by more than ECO_WINDOW_LIMIT_PS from 2.1's.
+ECO_WINDOW_LIMIT_PS = 1.0
+eco_window_env = CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(TOP_TILE_VIEWS)/edi_tile.lef' CHECK_DEF=$(1)/6_final.def \
+                 CHECK_NETLIST=$(1)/6_final.v CHECK_SPEF=$(1)/6_final.spef CHECK_SDC=$(TOP_FUNC_SDC) $(flat_env)
+
+$(ECO_TOP_DIR)/window_%.txt: $(ECO_TOP_FINAL) $(ECO_START).spef scripts/top_clock.tcl scripts/flat_design.tcl \
+  $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef | $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+	@echo "window $@"
+	@$(call eco_window_env,$(if $(filter eco_%,$*),$(ECO_TOP_DIR),$(TOP_DIR))) CHECK_CORNER=$(lastword $(subst _, ,$*)) \
+	  CHECK_LIBS='$(top_libs_$(lastword $(subst _, ,$*)))' CHECK_WINDOW=$@.part $(PNR) scripts/top_clock.tcl \
+	  > $(ECO_TOP_DIR)/window_$*.log 2>&1; grep -E '^(PASS|FAIL) top_in_tile_window' $(ECO_TOP_DIR)/window_$*.log; \
+	  test -s $@.part && mv $@.part $@
+
+eco-window-%: $(ECO_TOP_DIR)/window_base_%.txt $(ECO_TOP_DIR)/window_eco_%.txt scripts/window_margins.py
+	@grep -q '^PASS top_in_tile_window' $(ECO_TOP_DIR)/window_eco_$*.log || { echo "FAIL window $*: see $(ECO_TOP_DIR)/window_eco_$*.log"; exit 1; }
+	@python3 scripts/window_margins.py --before $(ECO_TOP_DIR)/window_base_$*.txt --after $(ECO_TOP_DIR)/window_eco_$*.txt \
+	  --corner $* --limit-ps $(ECO_WINDOW_LIMIT_PS)
+
+.PRECIOUS: $(ECO_TOP_DIR)/window_%.txt $(ECO_TOP_DIR)/paths_%.csv
+
+.PHONY: eco-window eco-window-files
+eco-window:
+	@$(MAKE) --no-print-directory eco-window-files TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+eco-window-files: $(addprefix eco-window-,$(TOP_CORNERS))

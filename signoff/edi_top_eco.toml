@@ -158,3 +158,38 @@ reason = "reserved bits of the span request, which the interface says are ignore
 [[goal]]
 figure = "power_mw"
 max = 106.7
+
+# RELEASE 2.2 ECO
+# Spares of the 2.1 base layers are rewired in metal alone: no cell is added,
+# removed, resized or moved, and the clock tree keeps its cells, places and
+# sinks (the used spare flop was a sink of its leaf from the first build).
+# netlist and logic are left out because the function changes: nets are cut
+# and joined, and spare gates join the logic. M6 to M9 and the vias above M5
+# keep every 2.1 shape, since the changed nets are routed on M2 to M5 with
+# pin access on M1.
+[frozen]
+start = "build/edi_top/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only functional change through spares already placed in the 2.1 base layers"
+
+# The plan's extent: 22 nets changed, of which 9 are new.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 22
