@@ -176,12 +176,21 @@ span_data must hold steady while span_valid is high and span_ready low.
      - y0, unsigned 12.12
    * - 59:48
      - W - 1, the span's output columns less one (W from 1 to 4096)
-   * - 63:60
+   * - 60
+     - PLAIN: filter the span with strength 0 at every sample
+   * - 63:61
      - reserved, write 0, ignored
 
 A span uses the register bank held by the core when the span is taken.
 floor(x0) must be below the source width and floor(y0) below the source
 height.
+
+A span taken with PLAIN set is filtered with strength 0 and direction code
+0 at every sample, exactly as if EDGE_THRESHOLD were above every magnitude,
+whatever the bank holds. PLAIN belongs to the span, so spans of both kinds
+may follow each other back to back with no register write, at the same
+latency and rate. A span with PLAIN clear is filtered as in release 2.1.
+Parts that read ID 0x0ED1_0001 (release 2.1 and earlier) ignore bit 60.
 
 Texel columns
 -------------
@@ -355,8 +364,8 @@ saturate as the table says.
      - ID
      - RO
      - 31:0
-     - 0x0ED1_0001
-     - block identifier
+     - 0x0ED1_0002
+     - block identifier (0x0ED1_0001 up to release 2.1, which has no PLAIN)
    * - 0x04
      - X_STEP
      - RW
@@ -487,6 +496,10 @@ Edge 0 is the first rising core_clk edge at which core_rst_n is sampled high.
    * - the later of 12 and L + 2
      - span_ready rises (it is registered, so the first span can be taken at
        the next edge). tex_ready rises once a span has been taken.
+
+PLAIN is taken with the request that carries it and holds no state of its
+own, so the first span taken after either reset is filtered as its own bit
+60 says, and a span discarded by a core reset leaves nothing behind.
 
 The bank transfer needs the release to reach the cfg_clk domain and a request
 toggle to cross back, so L is at most 4 cfg_clk cycles plus 4 core_clk cycles

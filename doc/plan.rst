@@ -1592,3 +1592,303 @@ Targets of release 2.1
   every spare FIXED where the plan puts it, spare flops of both domains at
   the top, and the map in the hand-off;
 - ``make`` rebuilds the routed 2.1 databases byte for byte from the commit.
+
+Release 2.2: plain spans
+------------------------
+
+The compositor upscales several layers of a frame in one pass. Video and
+game content wants the edge-directed kernel, while UI and text want plain
+filtering. Up to 2.1 the only way to filter a span plainly is an
+EDGE_THRESHOLD above every magnitude, which reaches the core through a
+snapshot, so every switch between kinds of content drains the span queue
+and costs a register round trip on cfg_clk. Release 2.2 makes span_data
+bit 60 a per-span PLAIN bit and moves the ID to 0x0ED1_0002, so that
+software can tell a part that honours PLAIN from one that ignores it.
+Nothing else changes: pins, latency, throughput, the rest of the register
+map, resets, clocks and the tiles are those of 2.1.
+
+The change is a metal-only ECO on the routed 2.1 top (commit fc471a1,
+run r30). The 2.1 RTL, flow and scripts stay as they are, so ``make``
+still rebuilds 2.1 byte for byte. The RTL, bench, model and case changes
+stand in a patch (eco/release_2_2.patch) that make applies to a copy of
+the tree, and the ECO stages (flow/edi_top_eco) work on the routed 2.1
+database. The tiles are not touched: the ECO top uses the 2.1 tile views
+and the 2.1 tile sign-off.
+
+We wrote this section after a first run of the ECO stages on a build of
+2.1 (its figures are marked r35 below), which showed the hold cells that
+the span input needs, and before any sign-off run of the ECO top.
+
+Function and exactness
+~~~~~~~~~~~~~~~~~~~~~~
+
+A span taken with PLAIN set is filtered with strength 0 at every sample
+(direction code 0, s = 0), exactly as with an EDGE_THRESHOLD above every
+magnitude. Spans with PLAIN clear give the 2.1 results bit for bit, and
+bits 63:61 stay reserved and ignored.
+
+In gx + gy every luma has a weight of at most 2: weight 2 in rows 3 and 4
+of columns 3 and 4, weight 1 in row 2 of those columns and in rows 3 and 4
+of column 2, and 0 or less elsewhere. The positive weights add to 12, and
+gx - gy is the same sum turned over, so m = max(|gx + gy|, |gx - gy|) is at
+most 12 x 255 = 3,060, reached with luma 255 where the weight is positive and
+0 elsewhere. Any threshold of 4,096 or more therefore gives m < T at every
+sample, so forcing bit 12 of the 13-bit threshold is exact, and it needs one
+OR gate. Forcing more bits would add gates whose mutants no test can kill.
+The patched model proves the form over every magnitude from 0 to 3,060 in
+its self-test.
+
+In the RTL the span sequencer loads span_data[60] into span_plain_q on
+every core_clk edge, with no enable and no reset, and each span entry loads
+``bank_threshold | {span_plain_q, 12'd0}`` on its gated clock. An entry
+loads only in the cycle after a span is taken, and span_data_q loaded the
+same request at the edge before, so span_plain_q always holds that span's
+PLAIN bit when it is read. Behind the span_ready gate, as span_data_q is,
+the register would not match a spare flop on an ungated leaf, and moving the
+flop's clock pin to the gated clock would move a sink between leaves. The
+ID is a constant of edi_cfg's read mux, so its select moves from bit 0 to
+bit 1 of read_value.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+No tool computes the change, so we wrote it by hand from the 2.1 netlist,
+one rewire at a time, with the spares nearest to the logic that they join.
+Every spare below was tied and open in 2.1. Each pin is cut from its
+cluster's tie net (spare_cNN_low) or, for outputs, was on no net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - master
+     - role
+     - why this one
+   * - spare_c08_buf_large
+     - BUFx4
+     - port buffer of span_data[60], as on every other span bit
+     - nearest to the pin (x = 130.5 um on M5), in the flop's cluster
+   * - spare_c08_hold, spare_c17_hold
+     - HB1xp67
+     - hold delay on the port path
+     - the flop's own and the next nearest (9.9 um); c04 and c09's are
+       24 um away
+   * - spare_c08_buf_small
+     - BUFx2
+     - last hold delay stage
+     - the flop's cluster
+   * - spare_c08_flop
+     - SDFHx1
+     - span_plain_q, on clknet_leaf_24_core_clk
+     - 10.9 um from the pin against 20.6 um for c17's, and its leaf is
+       neither early nor late in the window (below)
+   * - spare_c08_inv_small
+     - INVx1
+     - turns QN the right way up
+     - the flop's cluster, drives the long wire
+   * - spare_c22_or2
+     - OR2x2
+     - bit 12 of the threshold that both entries load
+     - 64 um of wire to its five pins against 70 um for c09 and 74 um
+       for c23
+   * - spare_c09_and2
+     - AND2x2
+     - bit 0 of the read data loses the ID term
+     - 35 um to its pins against 42 um for c10
+   * - spare_c10_or2
+     - OR2x2
+     - bit 1 gains the ID term
+     - 37 um against 42 um for c09
+
+The connections, with the 2.1 net names:
+
+- span_data[60] to the c08 BUFx4, then the c08 hold cell, the c17 hold
+  cell and the c08 BUFx2 into the flop's D (four new nets).
+- The flop's SE on net3674, the scan enable of the registers beside it.
+- The flop's SI on _06173_, the QN of u_span_seq.g_entry[0].left[6], whose
+  chain hop to u_span_seq.g_entry[1].left[5] is cut. The flop's QN
+  (eco_plain_n) takes that hop and feeds the c08 inverter.
+- The inverter's output (eco_plain) and _14778_, bit 12 of the bank
+  threshold from the INVxp33 _21965_, into the c22 OR2, whose output
+  (eco_threshold_12) replaces _14778_ on the D pins of both entries'
+  threshold[12] registers.
+- Bit 0: the OAI211 _18664_ forms the X_STEP and Y_STEP terms of
+  rdata_low[0] and, with both address bits 3 and 2 low, the ID term. Its
+  B input, the select of addresses 0x00 to 0x0C (_11356_), is replaced by
+  the c09 AND2 of _11356_ and _11365_ (address bit 2 or 3 set).
+- Bit 1: net858 is the ID read term (no reset, a read access, address 0)
+  that the seven set bits of the ID's upper half already take. The c10 OR2
+  joins it to _11500_, the AOI31 output that fed rdata_low[1]'s D, and
+  drives that D.
+
+That is nine spares in five clusters and 22 nets changed: nine new ones,
+five tie nets that lose pins, and span_data[60], _06173_, net3674, _14778_,
+_11356_, _11365_, _11500_ and net858. No cell is added, removed, resized or
+moved. The inputs of the used spares leave their tie nets, and every other
+spare stays tied and open.
+
+Paths
+~~~~~
+
+Each changed path is timed with its own drivers on the ECO's extraction
+(``make eco-timing``, flow/edi_top_eco/3_timing.tcl), against the same
+endpoints of 2.1. Figures from r35, functional mode, setup at SS and hold at
+FF in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - 2.1 setup, hold
+     - 2.2 setup, hold
+   * - spare_c08_flop/D from span_data[60]
+     - -
+     - +130.8, +24.9
+   * - spare_c08_flop/SI from g_entry[0].left[6]
+     - -
+     - +660.9, +31.4
+   * - g_entry[1].left[5]/SI (now from the spare flop)
+     - +664.5, +30.1
+     - +680.8, +23.6
+   * - g_entry[0].threshold[12]/D
+     - +616.8, +35.6
+     - +496.3, +54.5
+   * - g_entry[1].threshold[12]/D
+     - +612.7, +32.9
+     - +492.2, +54.1
+   * - u_cfg.rdata_low[0]/D (cfg_clk)
+     - +3,489.4, +49.3
+     - +3,489.5, +48.9
+   * - u_cfg.rdata_low[1]/D (cfg_clk)
+     - +3,444.7, +46.8
+     - +3,306.4, +77.8
+   * - u_cfg.rdata_high bits with the ID term (cfg_clk)
+     - +3,333.5 or more, +47.1 or more
+     - +3,264.0 or more, +47.1 or more
+
+The span input joins the span port's budget (415 ps outside, 0 ps
+minimum). Without hold cells the path reads -11.2 ps at FF with the port
+buffer and one hold cell, because the flop's clock arrives 36 ps after the
+mean arrival that the budget is counted from. 2.1's span registers take an
+HB3xp67 and an HB2xp67 each, and the clusters hold only HB1xp67, so the path
+takes two of them and a BUFx2 (+24.9 ps). In shift mode the same endpoints
+read the same hold and more setup. The top's worst paths are 2.1's, with
+setup and hold moved by 0.05 ps at most in the flow's own reading.
+
+Scan
+~~~~
+
+The spare flop joins chain 16 (scan_in[16] to scan_out[16], core_clk)
+between u_span_seq.g_entry[0].left[6] and u_span_seq.g_entry[1].left[5],
+all three on clknet_leaf_24_core_clk, 0.5 to 2.5 um apart. Chain 16 grows
+from 3,039 to 3,040 flops, and its inversions from odd to even, which the
+scan bench takes from the trace. Chains 17
+(3,040) and 18 (211) are unchanged. The two new shift hops hold by +31.4 ps
+and +23.6 ps at FF (r35), with no hold cell. The chain is counted on the
+ECO netlist by the scan trace, which passes hold cells and buffers, and
+shifted in simulation (scan-top on the ECO netlist).
+
+Layers and held wiring
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO may change M1 to M5 and V1 to V4 (the pin access of the spares and
+the span port's pin on M5). M6 to M9 and V5 to V8 keep every 2.1 shape, and
+the frozen check names them. Each routed layer that we allow adds a mask to
+the change: M4 and M5 carry the runs of 20 um and more and the port, and
+below M4 the short hops of the north strip's rows would crowd M2 and M3 at
+the spares' pins.
+
+The router keeps sound wires but moves neighbours, clock trunks among them,
+to make way for new ones, and it does so whatever the wire type. The
+changed nets are therefore routed in a scratch session read from the DEF
+after the netlist change, where every other net with wiring is made a
+special net with its shapes as special wires. Only the changed nets take
+their new wiring back into the layout, by a splice of the DEF, and every
+other net keeps its 2.1 wiring entry for entry.
+
+ASAP7 has no antenna rules (the sign-off command's antenna check is not
+applicable on this kit), so the ECO has no antenna step.
+
+Clock window
+~~~~~~~~~~~~
+
+The top's registers sit 2.0 to 2.4 ps inside the ends of the tile flop
+window at SS and FF (r30). New wire beside a clock net moves its sinks
+through coupling (the 1.2 ECO made 785 tile registers up to 7.3 ps later at
+SS with every clock wire held, r18), the frozen clock_tree item compares
+cells, places and sinks but not wires, and metal alone cannot resize the
+delay buffers that 2.1 balanced the window with. From r30's extraction the
+registers at the ends of the window are on these leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - earliest top registers
+     - latest top registers
+     - window and margins (ps)
+   * - SS
+     - clknet_leaf_72_core_clk (collector), 406.1 ps
+     - clknet_leaf_21__10921_ (column buffer slot 3), 433.6 ps
+     - 404.1 to 436.0, 2.0 and 2.4
+   * - TT
+     - clknet_leaf_10__10937_ (sequencer setup), 302.2 ps
+     - clknet_leaf_21__10921_, 323.3 ps
+     - 295.4 to 325.5, 6.8 and 2.2
+   * - FF
+     - clknet_leaf_10__10937_, 240.0 ps
+     - clknet_leaf_21__10921_, 260.1 ps
+     - 234.1 to 262.1, 5.9 and 2.0
+
+In the scratch route these three leaves and every net on their paths from
+the core_clk port, and the tile feed from the port to each tile's core_clk
+pin with its delay buffers, keep a keep-out one pitch wide beside each of
+their wires on M2 to M5 (37 nets). No new wire can then run alongside them.
+The used spare flop's leaf, clknet_leaf_24_core_clk (418.9 to 419.2 ps at
+SS), lies 12.8 ps from either end.
+
+Each margin may move by at most 1.0 ps, set before the first run. The
+window check on the ECO's own extraction at SS, TT and FF is a gate of the
+ECO target (``make eco-window``, scripts/window_margins.py against the 2.1
+top timed the same way). In r35 no margin moved by more than 0.01 ps.
+
+Frozen table and extent
+~~~~~~~~~~~~~~~~~~~~~~~
+
+signoff/edi_top_eco.toml starts from the routed 2.1 top's DEF and keeps
+ports, pins, pin_order, outline, placement, base_layers and clock_tree, with
+layers V5 to V8 and M6 to M9. netlist and logic are left out, because the
+function changes: nets are cut and joined, and spare gates join the logic.
+Its goals are 0 cells added, removed, resized and moved, and at most 22
+nets rerouted, the count above. Equivalence compares the final netlist with
+the resynthesized patched RTL, and the structure check no longer allows
+span_data[60] as an unread input.
+
+Stages and checks
+~~~~~~~~~~~~~~~~~
+
+``make eco-top`` checks the start database's checksum against the 2.1
+manifest and runs, each saving a database: the netlist change (1_netlist),
+the scratch route (2_route), the splice and its checks (2_splice), the 2.1
+finish stage on the ECO's folder (6_final views, GDS merged with the 2.1
+tile), and the window gate. ``make signoff`` adds the ECO top's sign-off and
+its own checks: scan shift with the new flop in chain 16, the four-state
+reset simulation on the patched bench, the 2.1 checks of the top (flat
+timing, window, hold buffers, layers, abstract) on the ECO top, the spare
+check with the used spares connected as planned and every other one tied
+and open, the touched paths, and the hand-off with the ECO top's views.
+
+Targets of release 2.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+- plain spans bit-exact to the patched model and to the model at
+  EDGE_THRESHOLD 0x1FFF, every other result as in 2.1, ID 0x0ED1_0002,
+  bits 63:61 ignored;
+- SIGNOFF PASS of edi_top_eco with the frozen table above, 0 cells added,
+  removed, resized or moved, at most 22 nets rerouted, only the nine spares
+  above used;
+- every top register inside the tile flop window at SS, TT and FF on the
+  ECO's extraction, each margin moved by 1.0 ps at most;
+- every target of release 2.1 at the top, unchanged;
+- edi_tile and edi_top of 2.1 rebuilt byte for byte and signed off as
+  before.
