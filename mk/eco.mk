@@ -162,3 +162,74 @@ eco-window:
 	@$(MAKE) --no-print-directory eco-window-files TILE_VIEWS=$(TOP_TILE_VIEWS)
 
 eco-window-files: $(addprefix eco-window-,$(TOP_CORNERS))
+
+# SPARE CHECK
+# The 2.1 spare check on the ECO top, with the used spares' pins judged
+# against the netlist stage's record and every other spare as in 2.1.
+.PHONY: check-spares-top-eco check-spares-top-eco-files
+check-spares-top-eco:
+	@$(MAKE) --no-print-directory check-spares-top-eco-files TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+check-spares-top-eco-files: private CHECK = CHECK_USED=$(ECO_TOP_DIR)/1_netlist_spares.csv \
+  $(call spare_check,$(TOP_DIR)/spares.csv,routed)
+check-spares-top-eco-files: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/1_netlist_spares.csv $(TOP_DIR)/spares.csv
+	$(call run_check,edi_top,$(ECO_TOP_DIR)/6_final.def,$(TOP_TILE_VIEWS)/edi_tile.lef,$(ECO_TOP_DIR)/check_spares.log)
+
+# SIGN-OFF
+# The top's run reads the 2.1 tile's own sign-off report, as signoff-top does.
+.PHONY: signoff-top-eco
+signoff-top-eco: eco-top eco-src
+	@test -f build/signoff/edi_tile/report.json || { echo "signoff-top-eco: run the tile's sign-off first"; exit 1; }
+	signoff run -j $(THREADS) signoff/edi_top_eco.toml $(SIGNOFF_FLAGS) --out build/signoff/edi_top_eco
+
+# 2.1 TARGET CHECKS ON THE ECO TOP
+# The 2.1 top's checks, scan shift and hand-off, run again by make on the
+# ECO's folder against the 2.1 tile. The ECO top's views are built above,
+# and the inner make takes them as they stand (-o), so that no 2.1 top stage
+# runs for the ECO's folder.
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory TOP_DIR=$(ECO_TOP_DIR) TILE_VIEWS=$(TOP_TILE_VIEWS) \
+  VERIFY_DIR=$(ECO_DIR)/verify HANDOFF_DIR=$(ECO_DIR)/handoff TOP_SPARE_MAP_USED=$(ECO_TOP_DIR)/1_netlist_spares.csv \
+  $(addprefix -o ,$(ECO_TOP_FINAL))
+
+.PHONY: check-top-eco scan-top-eco handoff-eco check-handoff-eco
+check-top-eco: eco-top
+	@$(ECO_CHECK_MAKE) check-top
+
+scan-top-eco: eco-top
+	@$(ECO_CHECK_MAKE) scan-top
+
+handoff-eco: eco-top
+	@$(ECO_CHECK_MAKE) handoff-views
+
+check-handoff-eco: handoff-eco
+	@$(ECO_CHECK_MAKE) handoff-checks
+
+# Every part of the ECO's sign-off runs, and the target fails if any did.
+ECO_SIGNOFF_PARTS = eco-top signoff-top-eco reset-xcheck-eco check-top-eco check-spares-top-eco scan-top-eco \
+                    eco-timing handoff-eco check-handoff-eco
+
+.PHONY: signoff-eco
+signoff-eco:
+	@failed=""; \
+	for part in $(ECO_SIGNOFF_PARTS); do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# PICTURES
+# The north strip around the change, with the used spares highlighted and
+# only the changed nets drawn, and the whole ECO top as for 2.1.
+ECO_PICTURE_AREA = 110 330 200 356.4
+.PHONY: picture-top-eco picture-top-eco-files
+picture-top-eco:
+	@$(MAKE) --no-print-directory picture-top-eco-files TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+picture-top-eco-files: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/1_netlist_spares.csv $(ECO_TOP_DIR)/1_netlist_nets.txt
+	@PICTURE_HIGHLIGHT="$$(tail -n +2 $(ECO_TOP_DIR)/1_netlist_spares.csv | cut -d, -f1 | sort -u)" \
+	  PICTURE_HIGHLIGHT_NETS="$$(grep -v '^spare_' $(ECO_TOP_DIR)/1_netlist_nets.txt)" PICTURE_AREA='$(ECO_PICTURE_AREA)' \
+	  $(MAKE) --no-print-directory picture-top-eco-change
+	$(call run_picture,$(ECO_TOP_DIR)/6_final.def,$(TOP_TILE_VIEWS)/edi_tile.lef,M3 M4,600,$(ECO_TOP_DIR)/edi_top_eco_final.png)
+
+.PHONY: picture-top-eco-change
+picture-top-eco-change:
+	$(call run_picture,$(ECO_TOP_DIR)/6_final.def,$(TOP_TILE_VIEWS)/edi_tile.lef,M1 M2 M3 M4 M5,1400,$(ECO_TOP_DIR)/edi_top_eco_change.png)

@@ -33,9 +33,11 @@ TILE_SPARE_MAP = $(TILE_DIR)/edi_tile_spares.csv
 TOP_SPARE_MAP = $(TOP_DIR)/edi_top_spares.csv
 SPARE_MAP = openroad -no_init -no_splash -threads $(THREADS) -exit scripts/spare_map.tcl
 
-# run_spare_map level, DEF, extra LEFs, CSV
+# run_spare_map level, DEF, extra LEFs, CSV. After a metal-only ECO,
+# TOP_SPARE_MAP_USED names the ECO's record of used spares.
+TOP_SPARE_MAP_USED ?=
 define run_spare_map
-	@$(call check_env,$(1),$(2),$(3)) MAP_OUT=$(4).new $(SPARE_MAP) > $(4:.csv=.log) 2>&1 \
+	@$(call check_env,$(1),$(2),$(3)) MAP_OUT=$(4).new MAP_USED=$(5) $(SPARE_MAP) > $(4:.csv=.log) 2>&1 \
 	  && mv -f $(4).new $(4) || { rm -f $(4).new; tail -5 $(4:.csv=.log); exit 1; }
 	@grep -E '^(PASS|FAIL)' $(4:.csv=.log)
 endef
@@ -43,8 +45,8 @@ endef
 $(TILE_SPARE_MAP): $(TILE_DIR)/6_final.def scripts/spare_map.tcl
 	$(call run_spare_map,edi_tile,$<,,$@)
 
-$(TOP_SPARE_MAP): $(TOP_DIR)/6_final.def $(TOP_TILE_VIEWS)/edi_tile.lef scripts/spare_map.tcl
-	$(call run_spare_map,edi_top,$<,$(TOP_TILE_VIEWS)/edi_tile.lef,$@)
+$(TOP_SPARE_MAP): $(TOP_DIR)/6_final.def $(TOP_TILE_VIEWS)/edi_tile.lef scripts/spare_map.tcl $(TOP_SPARE_MAP_USED)
+	$(call run_spare_map,edi_top,$<,$(TOP_TILE_VIEWS)/edi_tile.lef,$@,$(TOP_SPARE_MAP_USED))
 
 .PHONY: spare-maps
 spare-maps: $(TILE_SPARE_MAP) $(TOP_SPARE_MAP)

@@ -99,6 +99,41 @@ foreach line [lrange $lines 1 end] {
 result plan_record [expr {[dict size $plan] > 0 && ![llength $unparsed]}] \
     "[dict size $plan] cells in $::env(CHECK_PLAN)[faults [lmap item $unparsed { string cat "unparsed $item" }]]"
 
+# USED SPARES
+# After a metal-only ECO, CHECK_USED names the spare pins that the ECO put on
+# nets of the logic, with those nets. Those pins are judged against it, and
+# every other spare pin as before.
+set used {}
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    set unparsed {}
+    if {![file readable $::env(CHECK_USED)]} {
+        result used_record 0 "$::env(CHECK_USED) not readable"
+        finish
+    }
+    set file [open $::env(CHECK_USED)]
+    set lines [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+    if {[lindex $lines 0] ne "instance,master,pin,net"} {
+        lappend unparsed "header [lindex $lines 0]"
+    }
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line ,]
+        lassign $fields instance master pin net
+        if {[llength $fields] != 4 || ![dict exists $plan $instance] || $pin eq "" || $net eq ""} {
+            lappend unparsed $line
+            continue
+        }
+        dict set used $instance master $master
+        dict set used $instance pins $pin $net
+    }
+    result used_record [expr {[dict size $used] > 0 && ![llength $unparsed]}] \
+        "[dict size $used] used spares in $::env(CHECK_USED)[faults [lmap item $unparsed { string cat "unparsed $item" }]]"
+}
+
+proc is_used_pin {instance pin} {
+    expr {[dict exists $::used $instance pins $pin]}
+}
+
 # CELLS BY CLASS
 # Spares and ties are found by name, logic is every other cell but taps,
 # fillers, decap and macros. Decap is sorted out ahead of the fillers,
@@ -327,7 +362,7 @@ dict for {instance spare} $spares {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
-        if {[is_flop_clock $type $pin]} continue
+        if {[is_flop_clock $type $pin] || [is_used_pin $instance $pin]} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} {
             lappend input_faults "$instance/$pin unconnected"
@@ -433,7 +468,7 @@ dict for {instance spare} $spares {
     lassign $spare inst cluster type
     if {$type eq "tie"} continue
     foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
+        if {![$iterm isOutputSignal] || [is_used_pin $instance [[$iterm getMTerm] getName]]} continue
         incr outputs
         set net [$iterm getNet]
         set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
@@ -514,7 +549,7 @@ dict for {instance spare} $spares {
     set inst [lindex $spare 0]
     foreach pin {SI SE} {
         set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} continue
+        if {$iterm eq "NULL" || [is_used_pin $instance $pin]} continue
         incr scan_pins
         set net [$iterm getNet]
         if {$net eq "NULL"} continue
@@ -528,7 +563,7 @@ dict for {instance spare} $spares {
         }
     }
     set iterm [$inst findITerm QN]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![is_used_pin $instance QN]} {
         set net [$iterm getNet]
         if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
             lappend scan_faults "$instance/QN drives [$net getName]"
@@ -537,6 +572,39 @@ dict for {instance spare} $spares {
 }
 result spare_scan [expr {![llength $scan_faults] && $scan_pins > 0 && [dict size $scan_nets] > 0}] \
     "[llength $scan_faults] faults over $scan_pins spare scan and enable pins and the spare QN outputs, [dict size $scan_nets] scan nets[faults $scan_faults]"
+
+# USED SPARES AS PLANNED
+# Each used spare has every signal pin but a flop's clock on the net that the
+# record gives, and the nets are compared without the DEF's escapes.
+if {[dict size $used]} {
+    set used_faults {}
+    set used_pins 0
+    dict for {instance entry} $used {
+        lassign [dict get $spares $instance] inst cluster type
+        if {[[$inst getMaster] getName] ne [dict get $entry master]} {
+            lappend used_faults "$instance is [[$inst getMaster] getName], record [dict get $entry master]"
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || [is_flop_clock $type $pin]} continue
+            if {![is_used_pin $instance $pin]} {
+                lappend used_faults "$instance/$pin not in the record"
+                continue
+            }
+            set net [$iterm getNet]
+            set want [dict get $entry pins $pin]
+            if {$net eq "NULL" || [string map {\\ {}} [$net getName]] ne [string map {\\ {}} $want]} {
+                lappend used_faults "$instance/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], record $want"
+            } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                lappend used_faults "$instance/$pin drives nothing"
+            } else {
+                incr used_pins
+            }
+        }
+    }
+    result spare_used [expr {![llength $used_faults] && $used_pins > 0}] \
+        "[dict size $used] used spares with $used_pins pins on their recorded nets[faults $used_faults]"
+}
 
 # DISTANCE TO THE NEAREST SPARE
 # Cells are taken in row order, and each is first measured to the spare

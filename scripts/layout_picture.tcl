@@ -18,7 +18,9 @@ set draw {
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
-        select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+        foreach pattern $::env(PICTURE_HIGHLIGHT) {
+            select -type Inst -name $pattern -highlight 0
+        }
     }
     # named nets alone, over the cells, with every other wire left out
     if {[info exists ::env(PICTURE_HIGHLIGHT_NETS)]} {
@@ -27,6 +29,11 @@ set draw {
             select -type Net -name $pattern -highlight 1
         }
     }
-    save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+    # a window of the die in um, or the whole die
+    if {[info exists ::env(PICTURE_AREA)]} {
+        save_image -area $::env(PICTURE_AREA) -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+    } else {
+        save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+    }
 }
 gui::show $draw false

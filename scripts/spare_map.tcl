@@ -37,6 +37,24 @@ proc site_row {inst} {
     return ""
 }
 
+# USED SPARES
+# After a metal-only ECO the map gains the state of each spare and, for a
+# used one, its pins and nets, from the ECO's record.
+set used {}
+if {[info exists ::env(MAP_USED)] && $::env(MAP_USED) ne ""} {
+    set file [open $::env(MAP_USED)]
+    set lines [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+    if {[lindex $lines 0] ne "instance,master,pin,net"} {
+        puts "FAIL spare_map: $::env(MAP_USED) has the header [lindex $lines 0]"
+        exit 1
+    }
+    foreach line [lrange $lines 1 end] {
+        lassign [split $line ,] instance master pin net
+        dict lappend used $instance "$pin=$net"
+    }
+}
+
 # SPARES AND TIES
 set entries {}
 set faults {}
@@ -50,7 +68,8 @@ foreach inst [$block getInsts] {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "CLK" && [dict exists $spare_clocks $type]} {
             set clock_net [$net getName]
-        } elseif {($type eq "tie" && [$iterm isOutputSignal]) || ($type ne "tie" && [$iterm isInputSignal])} {
+        } elseif {![dict exists $used [$inst getName]]
+                && (($type eq "tie" && [$iterm isOutputSignal]) || ($type ne "tie" && [$iterm isInputSignal]))} {
             set tie_net [$net getName]
         }
     }
@@ -59,9 +78,21 @@ foreach inst [$block getInsts] {
         lappend faults "[$inst getName] on no row"
     }
     lassign [$inst getLocation] x y
-    lappend entries [list $level [$inst getName] [[$inst getMaster] getName] $type $cluster \
+    set entry [list $level [$inst getName] [[$inst getMaster] getName] $type $cluster \
         [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] \
         [$inst getOrient] $row $tie_net $clock_net]
+    if {[dict size $used]} {
+        if {[dict exists $used [$inst getName]]} {
+            lappend entry used [join [dict get $used [$inst getName]] " "]
+            dict unset used [$inst getName]
+        } else {
+            lappend entry free ""
+        }
+    }
+    lappend entries $entry
+}
+foreach name [dict keys $used] {
+    lappend faults "$name in the ECO record is no spare"
 }
 if {![llength $entries] || [llength $faults]} {
     puts "FAIL spare_map: [llength $entries] spare and tie cells in $::env(CHECK_DEF)[expr {[llength $faults] ? ", [lrange $faults 0 5]" : ""}]"
@@ -73,7 +104,7 @@ if {![llength $entries] || [llength $faults]} {
 set entries [lsort -index 1 $entries]
 set entries [lsort -index 4 $entries]
 set file [open $::env(MAP_OUT) w]
-puts $file "level,instance,master,type,cluster,x_um,y_um,orient,row,tie_net,clock_net"
+puts $file "level,instance,master,type,cluster,x_um,y_um,orient,row,tie_net,clock_net[expr {[info exists ::env(MAP_USED)] && $::env(MAP_USED) ne "" ? ",state,connections" : ""}]"
 foreach entry $entries {
     puts $file [join $entry ,]
 }
