@@ -165,8 +165,8 @@ equiv-placed-tile: $(TILE_DIR)/2_place.odb
 	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE_DIR)/2_place.v
 
 .PHONY: ci
-ci: function-tile function-top credit-latency ci-flow check-spares-tile-placed equiv-placed-tile place-top early-top \
-    check-floorplan-top check-spares-top-placed
+ci: function-tile function-top function-top-eco credit-latency ci-flow check-spares-tile-placed equiv-placed-tile place-top \
+    early-top check-floorplan-top check-spares-top-placed
 
 # PICTURES OF THE ROUTED LEVELS
 .PHONY: picture-tile-routed
@@ -279,8 +279,9 @@ handoff-checks: $(addprefix handoff-check-sdc_,$(HANDOFF_MODES))
 # command at each level, then the project's own checks. Every part runs, and
 # the target fails if any part failed.
 # The top is built against the routed tile's views with the pins opened.
+# The release 2.2 ECO of the top follows the 2.1 levels (mk/eco.mk).
 SIGNOFF_PARTS = signoff-tile check-tile check-spares-tile scan-tile reset-xcheck credit-latency signoff-top check-top \
-                check-spares-top scan-top handoff check-handoff
+                check-spares-top scan-top handoff check-handoff $(ECO_SIGNOFF_PARTS)
 
 .PHONY: signoff
 signoff:

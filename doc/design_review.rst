@@ -18,7 +18,11 @@ release 2.1 plan (spare cells and decap): rows 53 to 56 from the review of
 the first draft, before the plan was written, and the rest from a review of
 the plan's Release 2.1 section as written, made before the first routed
 build of 2.1, but row 67, which spare rewiring trials on the routed 2.1
-levels found after the release (r33, r34).
+levels found after the release (r33, r34). Rows 68 to 75 come from a review
+of the release 2.2 plan (plain spans, a metal-only ECO of the top) before
+it was written, and rows 76 and on from a review of its Release 2.2 section
+as written, made after the first run of the ECO stages (r35) and before the
+sign-off runs of the ECO top.
 
 Tile bench runs are named by their case and row (for example case=workload
 row=0), and top bench runs by their test and case (for example test=workload
@@ -709,3 +713,75 @@ reference model.
      - spare rewiring trials r33 (tile, ten rewired paths) and r34 (top,
        six), each path timed at SS and FF, and the sign-off command's frozen
        check with every base layer kept at both levels
+   * - 68
+     - The ECO's new wires can move top registers out of the tile flop
+       window through coupling. The margins are 2.0 to 2.4 ps at the window's
+       ends at SS and FF (r30), the 1.2 ECO moved tile registers by up to
+       7.3 ps with every clock wire held (r18), the frozen clock_tree item
+       does not look at wires, and metal alone cannot rebalance the tree.
+     - serious
+     - Every other wire is held in the route, the leaves of the earliest
+       and latest top registers at each corner, their paths from the port
+       and the tile feed keep a free track beside each wire, the spare flop
+       is on another leaf, each margin may move by 1.0 ps at most, and the
+       window check on the ECO's extraction gates the ECO target.
+     - clock window gate of make eco-top at SS, TT and FF, and check-top on
+       the ECO top (r35)
+   * - 69
+     - PLAIN loaded behind the span_ready clock gate, as span_data_q is,
+       would not match a spare flop on an ungated leaf, and equivalence
+       would fail on the register's next state. Moving the flop's clock pin
+       to the gated clock would move a sink between leaves.
+     - serious
+     - span_plain_q loads on every core_clk edge, with no enable and no
+       reset. An entry reads it only in the cycle after a span is taken.
+     - the sign-off command's equiv and rtl checks of edi_top_eco, and the
+       top bench's plain runs
+   * - 70
+     - The largest magnitude is 3,060, not 5,100, so forcing bit 12 of the
+       threshold alone is exact. Forcing more bits adds gates whose mutants
+       no test can kill, against a mutant bar that is already near its
+       limit at the top.
+     - minor
+     - One OR gate on bit 12.
+     - the patched model's self-test over every magnitude, and the mutant
+       check of edi_top_eco
+   * - 71
+     - The four-state reset bench expects ID 0x0ED1_0001 and fails on the
+       patched RTL (seen: "ID read 0ed10002 after the release").
+     - serious
+     - The patch covers the reset bench.
+     - make reset-xcheck-eco
+   * - 72
+     - span_data[60] has no port buffer in 2.1, since it met no logic, and
+       the span port has 0 ps of minimum delay outside, where 2.1's span
+       registers took two large hold cells each.
+     - serious
+     - The c08 BUFx4 is the port's first cell, and the input passes two
+       HB1xp67 spares and a BUFx2 before the flop (+24.9 ps at FF in r35,
+       -11.2 ps with one hold cell).
+     - the sign-off command's electrical and slack checks of edi_top_eco,
+       and make eco-timing
+   * - 73
+     - The floorplan check's chain trace passes only buffers and inverters,
+       so on a routed DEF it stops at hold cells in a chain.
+     - minor
+     - The chains of the ECO top are counted on its netlist by the scan
+       trace, which passes hold cells, and shifted in simulation. The
+       floorplan check stays on the placed 2.1 DEF.
+     - scan-top-eco
+   * - 74
+     - An ECO target that depends on the top's final database without the
+       routed tile views rebuilds every 2.1 top stage against the placed
+       views, as the 1.2 ECO once did (r18).
+     - serious
+     - The ECO targets call make again with the routed tile views, as the
+       hand-off does, and the first stage checks the start database's
+       checksum against the 2.1 manifest.
+     - start check of make eco-top (eco/release_2_1_top.sha256)
+   * - 75
+     - ASAP7 has no antenna rules, so an antenna repair step has nothing to
+       act on.
+     - minor
+     - No antenna step, as the plan states.
+     - the sign-off command's antenna check, not applicable with its reason
