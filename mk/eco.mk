@@ -137,7 +137,8 @@ eco-timing-files: $(foreach layout,eco base,$(foreach mode,func shift,$(ECO_TOP_
 # New wire beside a clock net moves its sinks through coupling, and metal
 # alone cannot rebalance the tree. The top registers must stay inside the
 # tile flop window at every corner on the ECO's own extraction, and neither
-# margin may move by more than ECO_WINDOW_LIMIT_PS from 2.1's.
+# margin nor any top register's own arrival may move by more than
+# ECO_WINDOW_LIMIT_PS from 2.1's.
 ECO_WINDOW_LIMIT_PS = 1.0
 eco_window_env = CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(TOP_TILE_VIEWS)/edi_tile.lef' CHECK_DEF=$(1)/6_final.def \
                  CHECK_NETLIST=$(1)/6_final.v CHECK_SPEF=$(1)/6_final.spef CHECK_SDC=$(TOP_FUNC_SDC) $(flat_env)
@@ -146,13 +147,15 @@ $(ECO_TOP_DIR)/window_%.txt: $(ECO_TOP_FINAL) $(ECO_START).spef scripts/top_cloc
   $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef | $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	@echo "window $@"
 	@$(call eco_window_env,$(if $(filter eco_%,$*),$(ECO_TOP_DIR),$(TOP_DIR))) CHECK_CORNER=$(lastword $(subst _, ,$*)) \
-	  CHECK_LIBS='$(top_libs_$(lastword $(subst _, ,$*)))' CHECK_WINDOW=$@.part $(PNR) scripts/top_clock.tcl \
+	  CHECK_LIBS='$(top_libs_$(lastword $(subst _, ,$*)))' CHECK_WINDOW=$@.part \
+	  CHECK_ARRIVALS=$(ECO_TOP_DIR)/arrivals_$*.tsv $(PNR) scripts/top_clock.tcl \
 	  > $(ECO_TOP_DIR)/window_$*.log 2>&1; grep -E '^(PASS|FAIL) top_in_tile_window' $(ECO_TOP_DIR)/window_$*.log; \
 	  test -s $@.part && mv $@.part $@
 
 eco-window-%: $(ECO_TOP_DIR)/window_base_%.txt $(ECO_TOP_DIR)/window_eco_%.txt scripts/window_margins.py
 	@grep -q '^PASS top_in_tile_window' $(ECO_TOP_DIR)/window_eco_$*.log || { echo "FAIL window $*: see $(ECO_TOP_DIR)/window_eco_$*.log"; exit 1; }
 	@python3 scripts/window_margins.py --before $(ECO_TOP_DIR)/window_base_$*.txt --after $(ECO_TOP_DIR)/window_eco_$*.txt \
+	  --arrivals-before $(ECO_TOP_DIR)/arrivals_base_$*.tsv --arrivals-after $(ECO_TOP_DIR)/arrivals_eco_$*.tsv \
 	  --corner $* --limit-ps $(ECO_WINDOW_LIMIT_PS)
 
 .PRECIOUS: $(ECO_TOP_DIR)/window_%.txt $(ECO_TOP_DIR)/paths_%.csv

@@ -88,6 +88,13 @@ if {[info exists ::env(CHECK_WINDOW)]} {
     puts $file [format "top_registers %s %.2f %.2f" $corner $top_early $top_late]
     close $file
 }
+if {[info exists ::env(CHECK_ARRIVALS)]} {
+    set file [open $::env(CHECK_ARRIVALS) w]
+    dict for {name arrival} $top_flops {
+        puts $file [format "%s\t%.3f" $name $arrival]
+    }
+    close $file
+}
 result [expr {$top_early >= $tile_early && $top_late <= $tile_late}] "top_in_tile_window $corner" \
     [format "top registers %.1f to %.1f ps (%s, %s), tile flops %.1f to %.1f ps" \
         $top_early $top_late $top_early_pin $top_late_pin $tile_early $tile_late]

@@ -59,6 +59,24 @@ foreach tile [$block getInsts] {
     }
 }
 
+# Held as special wiring, a net loses its non-default rule, so the router
+# would keep only the default spacing to it. Each wire of such a net takes a
+# keep-out as wide as the rule's spacing beyond the layer's own.
+set widened {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net isSpecial] || [dict exists $changed [$net getName]] || $rule eq "NULL"} continue
+    foreach name $eco_layers {
+        set layer [$tech findLayer $name]
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} continue
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+        if {$extra > 0} {
+            dict set widened [$net getName] $name $extra
+        }
+    }
+}
+
 
 set shape [odb::dbShape]
 set shapes [odb::dbWireShapeItr]
@@ -92,6 +110,7 @@ foreach net [$block getNets] {
     $net setSpecial
     set special [odb::dbSWire_create $net ROUTED]
     set keep [dict exists $spaced [$net getName]]
+    set rule_margins [expr {[dict exists $widened [$net getName]] ? [dict get $widened [$net getName]] : {}}]
     foreach box $boxes {
         if {[lindex $box 0] eq "via"} {
             lassign $box kind via x y
@@ -99,8 +118,13 @@ foreach net [$block getNets] {
         } else {
             lassign $box kind layer x1 y1 x2 y2
             odb::dbSBox_create $special $layer $x1 $y1 $x2 $y2 NONE
+            set margin 0
             if {$keep && [$layer getName] in $eco_layers} {
                 set margin [$layer getPitch]
+            } elseif {[dict exists $rule_margins [$layer getName]]} {
+                set margin [dict get $rule_margins [$layer getName]]
+            }
+            if {$margin > 0} {
                 odb::dbObstruction_create $block $layer [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
                     [expr {$x2 + $margin}] [expr {$y2 + $margin}]
                 incr keepouts
@@ -111,8 +135,7 @@ foreach net [$block getNets] {
     incr held_nets
 }
 puts "route: [dict size $changed] nets to route, $held_nets nets held as $held_shapes shapes,\
-    [dict size $spaced] clock nets spaced by $keepouts keep-outs"
-puts "route: spaced clock nets [lsort [dict keys $spaced]]"
+    [dict size $spaced] clock nets spaced by a track and [dict size $widened] by their rule, $keepouts keep-outs"
 
 # ROUTE
 set_routing_layers -signal $eco_signal_layers -clock $eco_signal_layers

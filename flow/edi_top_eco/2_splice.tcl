@@ -24,7 +24,21 @@ check_supplies
 # The reserved span bits have no load, and read from the DEF they have nets
 # of their own, which the timer lists as unconstrained.
 check_constrained {span_data\[6[123]\]}
+
+# The clock nets keep their non-default spacing, which the router's check
+# reports only as a warning.
+log_begin $results/2_route_drc_check.log
 drt::check_drc -output_file $results/2_route_drc_check.rpt
+log_end
+set file [open $results/2_route_drc_check.log]
+set text [read $file]
+close $file
+if {[regexp -line {^.*DRT-9801.*$} $text line]} {
+    error "splice: $line"
+}
+if {![regexp {check_drc: 0 violations} $text]} {
+    error "splice: the routed layout has violations, see $results/2_route_drc_check.rpt"
+}
 run_hook wiring
 
 save_stage 2_route

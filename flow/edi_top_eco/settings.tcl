@@ -6,8 +6,14 @@ set eco_signal_layers M2-M5
 set eco_layers {M2 M3 M4 M5}
 
 # CLOCK WINDOW
-# Leaves that hold the earliest and latest top registers of release 2.1:
-# clknet_leaf_72_core_clk at SS (early), clknet_leaf_10__10937_ at TT and FF
-# (early), clknet_leaf_21__10921_ at every corner (late). Their paths from the
-# core_clk port, and the tile feed, keep a free track beside each wire.
-set eco_spaced_clock_nets {clknet_leaf_72_core_clk clknet_leaf_10__10937_ clknet_leaf_21__10921_}
+# Leaves that hold top registers within 1 ps of an end of the tile flop
+# window in release 2.1 (r30): clknet_leaf_72, 76 and 77_core_clk at the
+# early end at SS, clknet_leaf_10__10937_ and clknet_leaf_4__10939_ at the
+# early end at TT or FF, and clknet_leaf_16, 20, 21 and 22__10921_ at the late
+# end. Their paths from the core_clk port, and the tile feed, keep a free
+# track beside each wire.
+set eco_spaced_clock_nets {
+    clknet_leaf_72_core_clk clknet_leaf_76_core_clk clknet_leaf_77_core_clk
+    clknet_leaf_10__10937_ clknet_leaf_4__10939_
+    clknet_leaf_16__10921_ clknet_leaf_20__10921_ clknet_leaf_21__10921_ clknet_leaf_22__10921_
+}
