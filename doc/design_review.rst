@@ -785,3 +785,44 @@ reference model.
      - minor
      - No antenna step, as the plan states.
      - the sign-off command's antenna check, not applicable with its reason
+   * - 76
+     - At the review the patch held only the RTL. The reset bench and the
+       top bench still expected ID 0x0ED1_0001 (the reset bench failed on the
+       patched RTL), no bench drove span_data bit 60 or bits 63:61, and the
+       model had no PLAIN and no self-test over the magnitudes, so rows 69
+       to 71 cited tests that did not exist yet.
+     - serious
+     - The patch carries the model with PLAIN and its self-test, the case
+       generators with plain spans and random reserved bits, and the top,
+       reset and credit latency benches.
+     - make function-top-eco (CI) and make reset-xcheck-eco
+   * - 77
+     - Held as special wiring, the clock nets lost their double spacing in
+       the scratch route, and new wires ran at the minimum spacing beside
+       six of them (a spacing warning of the rule at six places in the
+       splice and the finish). The 160 texel port registers on the
+       _10935_ leaves arrived up to 1.74 ps later at SS, more than the
+       window limit, which only the window's ends were held to. Leaves within
+       1 ps of an end had no keep-out.
+     - serious
+     - Every net with a non-default rule keeps a keep-out of its rule's
+       extra spacing, every leaf within 1 ps of an end keeps a free track,
+       the splice fails on a spacing warning or any violation, and the window
+       gate compares every top register's arrival with 2.1's (limit 1.0 ps).
+       The texel port registers now move by +0.82 ps at most.
+     - splice stage and window gate of make eco-top (r35)
+   * - 78
+     - The window record of the first run lacked TT and FF results: three of
+       its six timing logs stopped before their result line, from a run that
+       was stopped, so the gate had not judged those corners.
+     - minor
+     - The gate was run again at every corner, and its output is quoted in
+       the run record.
+     - make eco-top, window gate at SS, TT and FF (r35)
+   * - 79
+     - The plan said that in shift mode the changed endpoints read more
+       setup, but the cfg_clk endpoints read less (rdata_low[1] +3,306.0 ps
+       against +2,516.2 ps), since their shift clock is faster than 4 ns.
+     - minor
+     - Text corrected.
+     - make eco-timing

@@ -1752,19 +1752,19 @@ FF in ps:
      - +680.8, +23.6
    * - g_entry[0].threshold[12]/D
      - +616.8, +35.6
-     - +496.3, +54.5
+     - +497.6, +54.3
    * - g_entry[1].threshold[12]/D
      - +612.7, +32.9
-     - +492.2, +54.1
+     - +493.4, +53.9
    * - u_cfg.rdata_low[0]/D (cfg_clk)
      - +3,489.4, +49.3
-     - +3,489.5, +48.9
+     - +3,489.6, +49.5
    * - u_cfg.rdata_low[1]/D (cfg_clk)
      - +3,444.7, +46.8
-     - +3,306.4, +77.8
+     - +3,306.0, +77.9
    * - u_cfg.rdata_high bits with the ID term (cfg_clk)
      - +3,333.5 or more, +47.1 or more
-     - +3,264.0 or more, +47.1 or more
+     - +3,262.8 or more, +47.1 or more
 
 The span input joins the span port's budget (415 ps outside, 0 ps
 minimum). Without hold cells the path reads -11.2 ps at FF with the port
@@ -1772,8 +1772,10 @@ buffer and one hold cell, because the flop's clock arrives 36 ps after the
 mean arrival that the budget is counted from. 2.1's span registers take an
 HB3xp67 and an HB2xp67 each, and the clusters hold only HB1xp67, so the path
 takes two of them and a BUFx2 (+24.9 ps). In shift mode the same endpoints
-read the same hold and more setup. The top's worst paths are 2.1's, with
-setup and hold moved by 0.05 ps at most in the flow's own reading.
+read the same hold. Their setup is larger at 5 ns for the core_clk paths
+and smaller for the cfg_clk ones, whose shift clock is faster than their
+4 ns. The top's worst paths are 2.1's, with setup and hold moved by 0.05 ps
+at most in the flow's own reading.
 
 Scan
 ~~~~
@@ -1840,17 +1842,27 @@ registers at the ends of the window are on these leaves:
      - clknet_leaf_21__10921_, 260.1 ps
      - 234.1 to 262.1, 5.9 and 2.0
 
-In the scratch route these three leaves and every net on their paths from
-the core_clk port, and the tile feed from the port to each tile's core_clk
-pin with its delay buffers, keep a keep-out one pitch wide beside each of
-their wires on M2 to M5 (37 nets). No new wire can then run alongside them.
-The used spare flop's leaf, clknet_leaf_24_core_clk (418.9 to 419.2 ps at
-SS), lies 12.8 ps from either end.
+In the scratch route these leaves, with every other leaf whose registers
+lie within 1 ps of an end at any corner (clknet_leaf_76 and 77_core_clk,
+clknet_leaf_4__10939_, clknet_leaf_16, 20 and 22__10921_), every net on
+their paths from the core_clk port, and the tile feed from the port to each
+tile's core_clk pin with its delay buffers, keep a keep-out one pitch wide
+beside each of their wires on M2 to M5 (48 nets). No new wire can then run
+alongside them. A held net is a special net in the scratch session and
+loses its non-default rule there, so each of the 276 nets with a rule (the
+tree's double spacing) keeps a keep-out as wide as its rule's spacing beyond
+the layer's own, and the splice stage fails on any spacing warning of a
+rule. A keep-out of one pitch on every clock net left the router one
+violation it could not clear beside net858 (r35). The used spare flop's
+leaf, clknet_leaf_24_core_clk (418.9 to 419.2 ps at SS), lies 12.8 ps from
+either end.
 
-Each margin may move by at most 1.0 ps, set before the first run. The
-window check on the ECO's own extraction at SS, TT and FF is a gate of the
-ECO target (``make eco-window``, scripts/window_margins.py against the 2.1
-top timed the same way). In r35 no margin moved by more than 0.01 ps.
+Each margin may move by at most 1.0 ps, a limit set before the first run,
+and since the review of this section (design review row 77) so may each top
+register's own clock arrival. The window check on the ECO's own
+extraction at SS, TT and FF is a gate of the ECO target (``make
+eco-window``, scripts/window_margins.py against the 2.1 top timed the same
+way).
 
 Frozen table and extent
 ~~~~~~~~~~~~~~~~~~~~~~~
