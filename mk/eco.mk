@@ -236,3 +236,24 @@ picture-top-eco-files: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/1_netlist_spare
 .PHONY: picture-top-eco-change
 picture-top-eco-change:
 	$(call run_picture,$(ECO_TOP_DIR)/6_final.def,$(TOP_TILE_VIEWS)/edi_tile.lef,M1 M2 M3 M4 M5,1400,$(ECO_TOP_DIR)/edi_top_eco_change.png)
+
+# PORT TIMING
+# The worst setup and hold of each port group at each corner, 2.1 against
+# the ECO top, for the integration notes.
+eco_port_libs = FLOW_LIBS='$(top_libs_$(2))'
+$(ECO_TOP_DIR)/ports_%.csv: $(ECO_TOP_FINAL) $(ECO_START).spef flow/edi_top_eco/4_ports.tcl | $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+	@mkdir -p $(@D)
+	@echo "ports $@"
+	@$(call flow_env,$(ECO_TOP_DIR),$(TOP_TILE_VIEWS)/edi_tile.lef,) FLOW_LIBS='$(top_libs_$(lastword $(subst _, ,$*)))' \
+	  FLOW_SDC=$(TOP_FUNC_SDC) ECO_LAYOUT=$(if $(filter eco_%,$*),$(ECO_TOP_DIR),$(TOP_DIR))/6_final ECO_OUT=$@.part \
+	  $(PNR) flow/edi_top_eco/4_ports.tcl > $(ECO_TOP_DIR)/ports_$*.log 2>&1 || { tail -5 $(ECO_TOP_DIR)/ports_$*.log; exit 1; }
+	@mv $@.part $@
+
+.PRECIOUS: $(ECO_TOP_DIR)/ports_%.csv
+.PHONY: eco-ports eco-ports-files
+eco-ports:
+	@$(MAKE) --no-print-directory eco-ports-files TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+eco-ports-files: $(foreach layout,base eco,$(foreach corner,$(TOP_CORNERS),$(ECO_TOP_DIR)/ports_$(layout)_$(corner).csv))
+	@for corner in $(TOP_CORNERS); do echo "$$corner: group, setup and hold in 2.1, then in the ECO top (ps)"; \
+	  paste -d, $(ECO_TOP_DIR)/ports_base_$$corner.csv $(ECO_TOP_DIR)/ports_eco_$$corner.csv | tail -n +2 | cut -d, -f1-3,5-6; done
