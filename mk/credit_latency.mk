@@ -6,13 +6,14 @@
 CREDIT_LATENCY_DIR = build/credit_latency
 CREDIT_LATENCY_RTL ?= $(TOP_RTL)
 CREDIT_LATENCY_PLUSARGS ?=
+CREDIT_LATENCY_LIST ?= tests/credit_latency/edi_credit_latency.f
 
 .PHONY: credit-latency
 credit-latency:
 	@test -n "$(CREDIT_LATENCY_RTL)" || { echo "credit-latency: design.json lists no RTL"; exit 1; }
 	@mkdir -p $(CREDIT_LATENCY_DIR)
 	@start=$$(date +%s); \
-	  $(SIM) --timescale 1ns/1ps --top edi_credit_latency_tb -f tests/credit_latency/edi_credit_latency.f \
+	  $(SIM) --timescale 1ns/1ps --top edi_credit_latency_tb -f $(CREDIT_LATENCY_LIST) \
 	    $(CREDIT_LATENCY_RTL) +period_ns=$(CORE_PERIOD_NS) $(CREDIT_LATENCY_PLUSARGS) \
 	    > $(CREDIT_LATENCY_DIR)/credit_latency.log 2>&1; status=$$?; \
 	  grep -E '^(ERROR|FATAL)' $(CREDIT_LATENCY_DIR)/credit_latency.log | head -5; \

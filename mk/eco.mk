@@ -63,7 +63,21 @@ $(ECO_TOP_SYNTH): $(call stamp,eco-synth-top) $(ECO_SRC)/patched | $(SS_LIBS)
 ECO_START = $(TOP_DIR)/6_final
 ECO_START_SUM = eco/release_2_1_top.sha256
 
-$(ECO_TOP_DIR)/start.sha256: $(ECO_START).odb $(ECO_START_SUM)
+# Reached without the routed tile views, the start's rule would build the 2.1
+# top again against the placed views, so the ECO's files are made only
+# through the targets below that call make with those views.
+ifeq ($(TILE_VIEWS),$(TOP_TILE_VIEWS))
+ECO_START_FILES = $(ECO_START).odb $(ECO_START).spef
+else
+ECO_START_FILES = eco-wrong-views
+endif
+
+.PHONY: eco-wrong-views
+eco-wrong-views:
+	@echo "eco: the ECO's files are built with TILE_VIEWS=$(TOP_TILE_VIEWS); use make eco-top and the other ECO targets"
+	@exit 1
+
+$(ECO_TOP_DIR)/start.sha256: $(ECO_START_FILES) $(ECO_START_SUM)
 	@mkdir -p $(@D)
 	@sha256sum $(ECO_START).odb | cut -d' ' -f1 > $@.part
 	@if cmp -s $@.part $(ECO_START_SUM); then mv $@.part $@; echo "eco start: $(ECO_START).odb is release 2.1's"; \
@@ -121,7 +135,7 @@ eco_timing = $(call run_stage,$(ECO_TOP_DIR),flow/edi_top_eco/3_timing.tcl,3_tim
              ECO_EXTRA_ENDPOINTS='$(ECO_EXTRA_ENDPOINTS)' ECO_OUT=$(ECO_TOP_DIR)/paths_$(1)_$(2).csv, \
              $(TOP_TILE_VIEWS)/edi_tile.lef,$(call top_tile_lib,ss))
 
-$(ECO_TOP_DIR)/paths_%.csv: $(ECO_TOP_FINAL) $(ECO_START).spef flow/edi_top_eco/3_timing.tcl | $(FF_LIBS)
+$(ECO_TOP_DIR)/paths_%.csv: $(ECO_TOP_FINAL) $(ECO_START_FILES) flow/edi_top_eco/3_timing.tcl | $(FF_LIBS)
 	$(call eco_timing,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(if $(filter eco_%,$*),$(ECO_TOP_DIR),$(TOP_DIR)))
 
 .PHONY: eco-timing eco-timing-files
@@ -143,7 +157,7 @@ ECO_WINDOW_LIMIT_PS = 1.0
 eco_window_env = CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(TOP_TILE_VIEWS)/edi_tile.lef' CHECK_DEF=$(1)/6_final.def \
                  CHECK_NETLIST=$(1)/6_final.v CHECK_SPEF=$(1)/6_final.spef CHECK_SDC=$(TOP_FUNC_SDC) $(flat_env)
 
-$(ECO_TOP_DIR)/window_%.txt: $(ECO_TOP_FINAL) $(ECO_START).spef scripts/top_clock.tcl scripts/flat_design.tcl \
+$(ECO_TOP_DIR)/window_%.txt: $(ECO_TOP_FINAL) $(ECO_START_FILES) scripts/top_clock.tcl scripts/flat_design.tcl \
   $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef | $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	@echo "window $@"
 	@$(call eco_window_env,$(if $(filter eco_%,$*),$(ECO_TOP_DIR),$(TOP_DIR))) CHECK_CORNER=$(lastword $(subst _, ,$*)) \
@@ -178,6 +192,14 @@ check-spares-top-eco-files: private CHECK = CHECK_USED=$(ECO_TOP_DIR)/1_netlist_
 check-spares-top-eco-files: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/1_netlist_spares.csv $(TOP_DIR)/spares.csv
 	$(call run_check,edi_top,$(ECO_TOP_DIR)/6_final.def,$(TOP_TILE_VIEWS)/edi_tile.lef,$(ECO_TOP_DIR)/check_spares.log)
 
+# CREDIT LATENCY
+# The patched credit latency bench, whose odd spans are plain, on the
+# patched RTL.
+.PHONY: credit-latency-eco
+credit-latency-eco: eco-src
+	@$(MAKE) --no-print-directory credit-latency CREDIT_LATENCY_DIR=$(ECO_DIR)/credit_latency \
+	  CREDIT_LATENCY_RTL='$(ECO_TOP_RTL)' CREDIT_LATENCY_LIST=$(ECO_SRC)/tests/credit_latency/edi_credit_latency.f
+
 # SIGN-OFF
 # The top's run reads the 2.1 tile's own sign-off report, as signoff-top does.
 .PHONY: signoff-top-eco
@@ -208,7 +230,7 @@ check-handoff-eco: handoff-eco
 	@$(ECO_CHECK_MAKE) handoff-checks
 
 # Every part of the ECO's sign-off runs, and the target fails if any did.
-ECO_SIGNOFF_PARTS = eco-top signoff-top-eco reset-xcheck-eco check-top-eco check-spares-top-eco scan-top-eco \
+ECO_SIGNOFF_PARTS = eco-top signoff-top-eco reset-xcheck-eco credit-latency-eco check-top-eco check-spares-top-eco scan-top-eco \
                     eco-timing handoff-eco check-handoff-eco
 
 .PHONY: signoff-eco
@@ -241,7 +263,7 @@ picture-top-eco-change:
 # The worst setup and hold of each port group at each corner, 2.1 against
 # the ECO top, for the integration notes.
 eco_port_libs = FLOW_LIBS='$(top_libs_$(2))'
-$(ECO_TOP_DIR)/ports_%.csv: $(ECO_TOP_FINAL) $(ECO_START).spef flow/edi_top_eco/4_ports.tcl | $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
+$(ECO_TOP_DIR)/ports_%.csv: $(ECO_TOP_FINAL) $(ECO_START_FILES) flow/edi_top_eco/4_ports.tcl | $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	@mkdir -p $(@D)
 	@echo "ports $@"
 	@$(call flow_env,$(ECO_TOP_DIR),$(TOP_TILE_VIEWS)/edi_tile.lef,) FLOW_LIBS='$(top_libs_$(lastword $(subst _, ,$*)))' \
@@ -257,3 +279,31 @@ eco-ports:
 eco-ports-files: $(foreach layout,base eco,$(foreach corner,$(TOP_CORNERS),$(ECO_TOP_DIR)/ports_$(layout)_$(corner).csv))
 	@for corner in $(TOP_CORNERS); do echo "$$corner: group, setup and hold in 2.1, then in the ECO top (ps)"; \
 	  paste -d, $(ECO_TOP_DIR)/ports_base_$$corner.csv $(ECO_TOP_DIR)/ports_eco_$$corner.csv | tail -n +2 | cut -d, -f1-3,5-6; done
+
+# CHANGED MASKS
+# The 2.1 and ECO tops' merged GDS, layer by layer, with the tiles and the
+# cells below the top compared cell by cell.
+$(ECO_TOP_DIR)/masks.txt: $(ECO_TOP_DIR)/6_final.gds $(ECO_START_FILES) scripts/gds_layers_compare.py
+	$(GDS_PYTHON) scripts/gds_layers_compare.py --tech $(LAYER_MAP) $(TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.gds edi_top \
+	  > $@.part 2> $(ECO_TOP_DIR)/masks.log || { cat $(ECO_TOP_DIR)/masks.log; exit 1; }
+	@mv $@.part $@
+	@grep -E 'changed|^summary|^cells' $@
+
+.PHONY: eco-masks eco-masks-files
+eco-masks:
+	@$(MAKE) --no-print-directory eco-masks-files TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+eco-masks-files: $(ECO_TOP_DIR)/masks.txt
+
+# DRC WINDOWS OF THE CHANGE
+# The windows of the sign-off command's DRC draws that hold the ECO's wires,
+# and which of the ECO top's draws (ECO_DRC_DIRS) covered each.
+ECO_DRC_DIRS ?= $(wildcard build/signoff/edi_top_eco/drc build/signoff/edi_top_eco_release/drc \
+                  build/signoff/drc_top_eco_s*/drc)
+.PHONY: drc-windows-eco drc-windows-eco-files
+drc-windows-eco:
+	@$(MAKE) --no-print-directory drc-windows-eco-files TILE_VIEWS=$(TOP_TILE_VIEWS)
+
+drc-windows-eco-files: $(ECO_TOP_DIR)/6_final.def $(ECO_TOP_DIR)/1_netlist_nets.txt
+	PYTHONPATH=scripts $(GDS_PYTHON) scripts/eco_drc_windows.py --lef $(TECH_LEF) --def $(ECO_TOP_DIR)/6_final.def \
+	  --nets $(ECO_TOP_DIR)/1_netlist_nets.txt $(ECO_DRC_DIRS)
