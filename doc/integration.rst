@@ -342,8 +342,9 @@ A metal fix uses the cells as follows:
 - Every output is open, so a fix only adds wires from it to the new loads.
 - A spare flop's CLK is on a leaf of its domain's tree (core_clk, or
   cfg_clk for flop_cfg at the top), so the flop is clocked and balanced
-  already. Its SI and SE stay tied and it is in no scan chain, so a flop
-  taken into use is not scanned.
+  already. Its SI and SE stay tied and it is in no scan chain, so a fix
+  that takes it into use stitches it into a chain of its leaf by rewiring,
+  as release 2.2 does (below).
 - The clock gate's CLK, ENA and SE are all on the tie net, so a fix that
   uses it moves CLK onto a tree net as well. Its clock-to-output (about
   32 ps at SS for 2 fF) falls on the registers behind it. In the tile that
@@ -367,6 +368,90 @@ A metal fix uses the cells as follows:
 The spares of each level are held to the floorplan's record of them on the
 placed and the routed layout (``make check-spares-tile-placed``,
 ``check-spares-tile``, ``check-spares-top-placed`` and ``check-spares-top``).
+
+Release 2.2 views
+-----------------
+
+Release 2.2 adds per-span plain filtering and a new ID as a metal-only ECO
+of the routed 2.1 top (run r35; doc/plan.rst, Release 2.2). For the chip
+team:
+
+- span_data bit 60 is PLAIN. A span taken with it set is filtered with
+  strength 0 at every sample, as if EDGE_THRESHOLD were above every
+  magnitude, and a span with it clear gives the 2.1 result bit for bit.
+  Bits 63:61 stay reserved. ID reads 0x0ED1_0002, and a part that reads
+  0x0ED1_0001 ignores bit 60. Pins, pin order, outlines, budgets, clocks,
+  latency, throughput and the tiles are those of 2.1.
+- The ECO top uses nine spares of five north-strip clusters, listed with
+  their new connections in the hand-off's spare map, which gains two
+  columns: state (used or free) and, for a used spare, its pins and nets.
+  Every other spare is still tied and open at its site.
+- The PLAIN register is the c08 spare flop (spare_c08_flop), stitched into
+  top chain 16 between u_span_seq.g_entry[0].left[6] and
+  u_span_seq.g_entry[1].left[5], so chain 16 is now 3,040 flops and no
+  longer inverts. Scan patterns of 2.1 do not fit 2.2.
+- The ECO changed eight masks of the top: M2 to M5 and V1 to V4, all inside
+  x = 130.5 to 186.0 um, y = 341.6 to 356.4 um of the north strip. M1, the
+  base layers, M6 to M9 and V5 to V8 are 2.1's, and every cell below the
+  top, the tile included, is identical (the merged GDS of both releases
+  compared layer by layer, ``make eco-masks``).
+- The hand-off of 2.2 (``make handoff-eco``) holds the 2.1 tile views and
+  the ECO top's database, DEF, GDS, netlist, SPEF, SDC by mode, port order
+  and spare map, with a manifest.
+
+The ports' worst setup and hold against 2.1, in ps, setup / hold, 2.1 then
+2.2, from the layout tool's timing of each top on its own extraction with
+the tile models, one corner a session (``make eco-ports``). The sign-off
+figures of both tops are in the README.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SS
+     - TT
+     - FF
+   * - span inputs
+     - +116.2 / +50.4; +116.2 / +50.4
+     - +201.4 / +36.1; +201.4 / +36.1
+     - +257.5 / +18.0; +257.5 / +18.0
+   * - span_ready
+     - +142.7 / +123.3; +142.1 / +123.7
+     - +237.2 / +72.7; +236.8 / +73.0
+     - +277.1 / +52.2; +276.9 / +52.4
+   * - texel inputs
+     - +162.9 / +51.9; +162.9 / +52.5
+     - +247.4 / +36.2; +247.3 / +36.6
+     - +299.4 / +16.2; +299.3 / +16.2
+   * - tex_ready
+     - +111.6 / +186.3; +111.6 / +186.3
+     - +231.9 / +116.1; +231.9 / +116.1
+     - +286.7 / +83.8; +286.7 / +83.9
+   * - res_credit
+     - +149.8 / +28.0; +149.8 / +28.0
+     - +200.5 / +20.7; +200.5 / +20.7
+     - +238.3 / +7.8; +238.3 / +7.8
+   * - result outputs
+     - +108.8 / +75.3; +108.8 / +75.3
+     - +181.6 / +30.6; +181.6 / +30.6
+     - +221.3 / +23.8; +221.3 / +23.8
+   * - register inputs
+     - +2,209.1 / +40.1; +2,209.1 / +40.1
+     - +2,262.9 / +19.1; +2,262.9 / +19.1
+     - +2,292.6 / +8.3; +2,292.6 / +8.3
+   * - register outputs
+     - +2,093.7 / +110.1; +2,093.3 / +110.1
+     - +2,190.5 / +70.5; +2,190.3 / +70.5
+     - +2,243.1 / +49.0; +2,243.0 / +49.0
+
+The only new port path is span_data[60], at +130.8 ps setup at SS and
++24.9 ps hold at FF (r35), inside the span group's figures above. The
+sign-off command reads the top's worst SS hold, on res_credit, 1.6 ps lower
+than 2.1 although no wire of that path moved: the port budgets count from
+the register nearest the mean clock arrival, the ECO's coupling moved the
+mean by 0.02 ps, and the nearest register is now one whose early arrival is
+1.6 ps sooner (run r35). Port paths compared between two layouts can jump
+by that much whenever the reference register changes.
 
 Release 2.1 views
 -----------------
@@ -464,7 +549,8 @@ The block has 19 scan chains, shifted at 200 MHz with scan_en and scan_mode
 both high. scan_in[7:0] and scan_in[15:8] run through the west and east tile
 columns, tile 0 to tile 7, and each tile holds 534 or 535 flops of each chain,
 so a column chain has about 4,280 flops. scan_in[17:16] are the top's two
-core_clk chains (3,039 and 3,040 flops) and scan_in[18] its cfg_clk chain
+core_clk chains (3,039 and 3,040 flops, and 3,040 each in release 2.2,
+whose PLAIN register joins chain 16) and scan_in[18] its cfg_clk chain
 (211 flops). Every scan_in is on the north edge and every scan_out on the
 south edge. ASAP7's scan flop has only an inverted output, so a chain with an
 odd number of flops inverts. scan_en also forces the clock gates on, and

@@ -287,7 +287,7 @@ $(ECO_TOP_DIR)/masks.txt: $(ECO_TOP_DIR)/6_final.gds $(ECO_START_FILES) scripts/
 	$(GDS_PYTHON) scripts/gds_layers_compare.py --tech $(LAYER_MAP) $(TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final.gds edi_top \
 	  > $@.part 2> $(ECO_TOP_DIR)/masks.log || { cat $(ECO_TOP_DIR)/masks.log; exit 1; }
 	@mv $@.part $@
-	@grep -E 'changed|^summary|^cells' $@
+	@grep -E ': changed|^summary|^cells' $@
 
 .PHONY: eco-masks eco-masks-files
 eco-masks:
