@@ -470,6 +470,18 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,372.8
+   * - r35
+     - 240e77e
+     - edi_top_eco
+     - metal-only ECO of r30's routed top: nine spares rewired, 22 nets
+       routed with every other wire held; sign-off passed but for the
+       record row of the new configuration
+     - +68.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,372.8
 
 Records:
 
@@ -525,5 +537,7 @@ Records:
 - r33_spare_trial.rst: ten spares rewired into register inputs of the routed
   2.1 tile, the cost of each rewired path, and the sign-off of that copy
 - r34_spare_trial_top.rst: the same trial at the top, with six spares
+- r35_eco_plain_spans.rst: the release 2.2 ECO of the routed 2.1 top
+  (PLAIN and the new ID through nine spares), its sign-off and own checks
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
