@@ -1885,10 +1885,14 @@ the scratch route (2_route), the splice and its checks (2_splice), the 2.1
 finish stage on the ECO's folder (6_final views, GDS merged with the 2.1
 tile), and the window gate. ``make signoff`` adds the ECO top's sign-off and
 its own checks: scan shift with the new flop in chain 16, the four-state
-reset simulation on the patched bench, the 2.1 checks of the top (flat
-timing, window, hold buffers, layers, abstract) on the ECO top, the spare
-check with the used spares connected as planned and every other one tied
-and open, the touched paths, and the hand-off with the ECO top's views.
+reset simulation and the credit latency bench on the patched copy, the 2.1
+checks of the top (flat timing, window, hold buffers, layers, abstract) on
+the ECO top, the spare check with the used spares connected as planned and
+every other one tied and open, the touched paths, and the hand-off with the
+ECO top's views (``make handoff-eco``) and its SDC read back. ``make
+eco-masks`` compares the merged GDS of 2.1 and 2.2 layer by layer, and
+``make drc-windows-eco`` names the DRC windows that hold the ECO's wires and
+the draws that covered them.
 
 Targets of release 2.2
 ~~~~~~~~~~~~~~~~~~~~~~
