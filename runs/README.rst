@@ -482,6 +482,28 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,372.8
+   * - r36
+     - 624e764
+     - edi_tile, edi_top, edi_top_eco
+     - clean make signoff of release 2.2: 2.1 rebuilt byte for byte, the ECO
+       and every own check; SIGNOFF PASS at all three
+     - +26.7, +68.5, +68.5
+     - 0
+     - +9.1, +8.6, +8.7
+     - 0
+     - 0
+     - 3,124.7, 3,372.8, 3,372.8
+   * - r37
+     - eb06a1c
+     - edi_top_eco
+     - release run on r36's build, SIGNOFF PASS; drc with seeds 1 to 4 on
+       the ECO top, 0 judged markers
+     - +68.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 3,372.8
 
 Records:
 
@@ -539,5 +561,7 @@ Records:
 - r34_spare_trial_top.rst: the same trial at the top, with six spares
 - r35_eco_plain_spans.rst: the release 2.2 ECO of the routed 2.1 top
   (PLAIN and the new ID through nine spares), its sign-off and own checks
+- r36_clean_signoff.rst: clean make signoff of release 2.2
+- r37_release_eco.rst: the release run of the ECO top and its DRC draws
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
