@@ -128,6 +128,34 @@ equiv-tile: $(TILE_EQUIV_DIR)/reference/edi_tile.v $(TILE_SYNTH_DIR)/edi_tile.v 
 	  { /usr/bin/time -f 'wall %e s, peak %M kB' $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; } ; \
 	  tail -20 equiv.log; exit $$status
 
+# PLAIN REGISTER PROOF
+# The release 2.2 span sequencer loads PLAIN on every core_clk edge. Its
+# mutant behind the span_ready clock gate (eco/plain_gated_mutant.patch)
+# survives every bench run, so it is synthesized and proved equal to the
+# patched RTL from a core reset in functional mode. Registers are compared
+# free, because the two forms clock span_plain_q differently.
+PLAIN_PROOF_DIR = build/eco/plain_proof
+PLAIN_PROOF_RTL = rtl/edi_span_seq.sv rtl/edi_clock_gate.sv
+PLAIN_MUTANT_PATCH ?= eco/plain_gated_mutant.patch
+
+.PHONY: plain-gate-proof
+plain-gate-proof: eco-src | $(SS_LIBS)
+	@rm -rf $(PLAIN_PROOF_DIR)
+	@mkdir -p $(PLAIN_PROOF_DIR)/mutant/rtl $(PLAIN_PROOF_DIR)/run/in
+	@cp $(addprefix $(ECO_SRC)/,$(PLAIN_PROOF_RTL)) $(PLAIN_PROOF_DIR)/mutant/rtl/
+	patch -d $(PLAIN_PROOF_DIR)/mutant -p1 -s --no-backup-if-mismatch < $(PLAIN_MUTANT_PATCH)
+	$(SYNTH) ref --top edi_span_seq $(addprefix --lib ,$(SS_LIBS)) --findings $(PLAIN_PROOF_DIR)/findings.txt \
+	  -o $(PLAIN_PROOF_DIR)/run/in/reference.v $(addprefix $(ECO_SRC)/,$(PLAIN_PROOF_RTL)) \
+	  > $(PLAIN_PROOF_DIR)/reference.log 2>&1 || { tail -40 $(PLAIN_PROOF_DIR)/reference.log; exit 1; }
+	$(SYNTH) --top edi_span_seq $(addprefix --lib ,$(SS_LIBS)) --threads $(THREADS) --same-polarity \
+	  -o $(PLAIN_PROOF_DIR)/run/in/netlist.v $(addprefix $(PLAIN_PROOF_DIR)/mutant/,$(PLAIN_PROOF_RTL)) \
+	  > $(PLAIN_PROOF_DIR)/mutant.log 2>&1 || { tail -40 $(PLAIN_PROOF_DIR)/mutant.log; exit 1; }
+	EQUIV_NO_HINTS=1 EQUIV_RESET=rst_n EQUIV_RESET_CYCLES=4 tclsh tools/equiv_job.tcl edi_span_seq core_clk scan_en 600 $(THREADS) \
+	  $(foreach lib,$(SS_LIBS),$(realpath $(lib))) > $(PLAIN_PROOF_DIR)/run/job.yaml
+	cd $$(realpath $(PLAIN_PROOF_DIR)/run) && \
+	  { $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; } ; \
+	  grep -h 'Verdict' equiv.log | sed 's/^.*\] //'; exit $$status
+
 # SCAN AND RESET SIMULATION
 # A netlist runs from X on the kit's cell models with their specify blocks
 # off. The reset check runs the RTL in four states, where every register
