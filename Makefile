@@ -165,7 +165,7 @@ equiv-placed-tile: $(TILE_DIR)/2_place.odb
 	$(MAKE) equiv-tile EQUIV_NETLIST=$(TILE_DIR)/2_place.v
 
 .PHONY: ci
-ci: function-tile function-top function-top-eco credit-latency ci-flow check-spares-tile-placed equiv-placed-tile place-top \
+ci: function-tile function-top function-top-eco plain-gate-proof credit-latency ci-flow check-spares-tile-placed equiv-placed-tile place-top \
     early-top check-floorplan-top check-spares-top-placed
 
 # PICTURES OF THE ROUTED LEVELS

@@ -32,7 +32,9 @@ eco-src: $(ECO_SRC)/patched
 ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 
 # FUNCTION CHECKS
-# The patched benches on the patched RTL, as CI runs the 2.1 ones.
+# The patched benches on the patched RTL, as CI runs the 2.1 ones. The proof
+# of the PLAIN register's surviving mutant (plain-gate-proof) stands with the
+# equivalence targets in tools/tools.mk.
 .PHONY: function-top-eco
 function-top-eco: eco-src
 	signoff run -j $(CI_JOBS) signoff/edi_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function-top-eco
@@ -230,7 +232,7 @@ check-handoff-eco: handoff-eco
 	@$(ECO_CHECK_MAKE) handoff-checks
 
 # Every part of the ECO's sign-off runs, and the target fails if any did.
-ECO_SIGNOFF_PARTS = eco-top signoff-top-eco reset-xcheck-eco credit-latency-eco check-top-eco check-spares-top-eco scan-top-eco \
+ECO_SIGNOFF_PARTS = eco-top signoff-top-eco plain-gate-proof reset-xcheck-eco credit-latency-eco check-top-eco check-spares-top-eco scan-top-eco \
                     eco-timing handoff-eco check-handoff-eco
 
 .PHONY: signoff-eco
