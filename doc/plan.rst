@@ -1643,7 +1643,10 @@ every core_clk edge, with no enable and no reset, and each span entry loads
 ``bank_threshold | {span_plain_q, 12'd0}`` on its gated clock. An entry
 loads only in the cycle after a span is taken, and span_data_q loaded the
 same request at the edge before, so span_plain_q always holds that span's
-PLAIN bit when it is read. Behind the span_ready gate, as span_data_q is,
+PLAIN bit when it is read. The same register behind the span_ready gate
+would therefore give the same results, and ``make plain-gate-proof``
+proves that form of the span sequencer equal to the patched one from a
+core reset with scan_en low. Behind the span_ready gate, as span_data_q is,
 the register would not match a spare flop on an ungated leaf, and moving the
 flop's clock pin to the gated clock would move a sink between leaves. The
 ID is a constant of edi_cfg's read mux, so its select moves from bit 0 to
@@ -1889,7 +1892,8 @@ reset simulation and the credit latency bench on the patched copy, the 2.1
 checks of the top (flat timing, window, hold buffers, layers, abstract) on
 the ECO top, the spare check with the used spares connected as planned and
 every other one tied and open, the touched paths, and the hand-off with the
-ECO top's views (``make handoff-eco``) and its SDC read back. ``make
+ECO top's views (``make handoff-eco``) and its SDC read back, and the
+PLAIN register proof above. ``make
 eco-masks`` compares the merged GDS of 2.1 and 2.2 layer by layer, and
 ``make drc-windows-eco`` names the DRC windows that hold the ECO's wires and
 the draws that covered them.

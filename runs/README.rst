@@ -504,6 +504,17 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,372.8
+   * - r38
+     - c528d3c
+     - edi_span_seq of 2.2
+     - proof of the PLAIN register's surviving mutant against the patched
+       RTL: equivalent from a core reset in functional mode; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records:
 
@@ -563,5 +574,8 @@ Records:
   (PLAIN and the new ID through nine spares), its sign-off and own checks
 - r36_clean_signoff.rst: clean make signoff of release 2.2
 - r37_release_eco.rst: the release run of the ECO top and its DRC draws
+- r38_plain_gate_proof.rst: the proof that the PLAIN register's surviving
+  mutant, behind the span_ready clock gate, equals the patched span
+  sequencer
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
