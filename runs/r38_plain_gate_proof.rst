@@ -15,13 +15,9 @@ and proves its netlist equal to the patched RTL of edi_span_seq with its
 clock gate wrapper, from a core reset held for four clocks, with scan_en
 held low and the registers compared free, since the two forms clock
 span_plain_q differently. The proof is one way: every start of the mutant
-behaves as some start of the patched RTL. It took 31 s at 4 threads.
-
-.. code-block:: text
-
-    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free (not
-    paired one to one), assuming inputs held at constants: scan_en=0; the run
-    starts from a reset, 4 ticks of core_clk: rst_n=0 ...
+behaves as some start of the patched RTL. The checker found the two
+equivalent, with its certificate accepted, in 31 s at 4 threads (the
+verdict line is in tools/README.rst).
 
 tools/README.rst lists the checker settings that were tried. Those that
 start both designs from the reset alone failed on the patched RTL against
@@ -31,8 +27,8 @@ with no answer on the mutant, which the target would count as a failure.
 The check fails on bad inputs:
 
 - A mutant that delays PLAIN by one more register
-  (``PLAIN_MUTANT_PATCH=`` a patch of that form): NOT-EQUIVALENT (exit 1),
-  and the target fails.
+  (``PLAIN_MUTANT_PATCH=`` a patch of that form): not equivalent, and the
+  target fails.
 - A patch that does not apply to the copy stops the target before
   synthesis.
 
