@@ -515,6 +515,17 @@ A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - r39
+     - fb4d365
+     - edi_tile, edi_top, edi_top_eco
+     - clean make signoff with the PLAIN register proof: the views and
+       figures of r36 again; SIGNOFF PASS at all three
+     - +26.7, +68.5, +68.5
+     - 0
+     - +9.1, +8.6, +8.7
+     - 0
+     - 0
+     - 3,124.7, 3,372.8, 3,372.8
 
 Records:
 
@@ -577,5 +588,6 @@ Records:
 - r38_plain_gate_proof.rst: the proof that the PLAIN register's surviving
   mutant, behind the span_ready clock gate, equals the patched span
   sequencer
+- r39_clean_signoff.rst: clean make signoff of release 2.2 with that proof
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
