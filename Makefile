@@ -18,7 +18,7 @@ CELL_LEFS = $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,
 # A stage reads the database of the one before and writes its own, with a DEF
 # copy, into the level's folder. It reruns when the content of its inputs
 # changes (mk/stamp.mk).
-FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/pins.tcl flow/spares.tcl $(FLOW_HOOK_FILES)
+FLOW_COMMON = flow/common.tcl flow/scan.tcl flow/pins.tcl flow/spares.tcl scripts/extract_parasitics.tcl $(FLOW_HOOK_FILES)
 flow_env = FLOW_PLATFORM=$(PLATFORM_DIR) FLOW_RESULTS=$(1) \
            FLOW_LEFS='$(TECH_LEF) $(CELL_LEFS) $(2)' FLOW_LIBS='$(SS_LIBS) $(3)' $(FLOW_HOOKS)
 

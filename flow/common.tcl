@@ -164,11 +164,19 @@ proc route_in_detail {drc_report} {
     detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $drc_report -verbose 1
 }
 
-# The timer reads the extraction back from its SPEF, which is kept.
+# PARASITICS
+# Every routed extraction runs in OpenROAD on a DEF of the session, as
+# sign-off extracts, with the cuts given their via resistance. The layout
+# session's own extraction reads about 10% more capacitance per net and no
+# cut resistance, which put the tile models up to 8 ps off sign-off at the
+# ports. The timer reads the SPEF back, and the SPEF is kept.
 proc extract_routed {name} {
-    define_process_corner -ext_model_index 0 rules
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::results/$name.spef
+    set def $::results/$name.parasitics.def
+    write_def $def
+    exec env EXTRACT_PLATFORM=$::platform EXTRACT_LEFS=$::env(FLOW_LEFS) EXTRACT_DEF=$def \
+        EXTRACT_SPEF=$::results/$name.spef openroad -no_init -no_splash -threads 1 -exit \
+        scripts/extract_parasitics.tcl >@ stdout 2>@ stderr
+    file delete $def
     read_spef $::results/$name.spef
 }
 

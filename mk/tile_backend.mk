@@ -31,7 +31,7 @@ $(TILE_DIR)/5_route.odb: $(call stamp,tile-route) | $(FF_LIBS)
 TILE_ROUTED = 5_route
 TILE_FINAL = $(addprefix $(TILE_DIR)/6_final.,odb def v sdc spef gds)
 $(eval $(call content_stamp,tile-final,$(TILE_DIR)/$(TILE_ROUTED).odb $(call tile_inputs,6_finish) \
-  scripts/gds_merge.py scripts/extract_parasitics.tcl,$(VT)))
+  scripts/gds_merge.py,$(VT)))
 $(TILE_FINAL) &: $(call stamp,tile-final)
 	$(call backend_stage,6_finish,FLOW_ROUTED=$(TILE_ROUTED) FLOW_VT='$(VT)' FLOW_PYTHON=$(GDS_PYTHON))
 

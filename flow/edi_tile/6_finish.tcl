@@ -9,13 +9,7 @@ load_fast_corner
 finish_layout
 
 # PARASITICS
-# OpenROAD extracts the final DEF with the platform's rules, as sign-off
-# does. The router's own extraction read about 10% more capacitance on this
-# tile, which put the models up to 8 ps off sign-off's timing at the ports.
-exec env EXTRACT_PLATFORM=$platform EXTRACT_LEFS=$::env(FLOW_LEFS) EXTRACT_DEF=$results/6_final.def \
-    EXTRACT_SPEF=$results/6_final.spef openroad -no_init -no_splash -threads 1 -exit \
-    scripts/extract_parasitics.tcl >@ stdout 2>@ stderr
-read_spef $results/6_final.spef
+extract_routed 6_final
 
 # FINAL TIMING
 report_stage_timing {slow fast} 1
