@@ -194,9 +194,9 @@ reference model.
        so A's trailing columns wait in the store while B's preload takes the
        spare bus slots. No column request port is needed, and the L1 keeps
        its simple order. Six slots hide a span change up to step 0.5 (spans
-       of 16 or more columns). Above that a change costs up to 16 clocks,
-       which the interface notes state, because the store would have to grow
-       roughly as 4 / (1 - s) columns.
+       of 17 or more columns). Other changes cost up to 16 clocks, 20 after
+       a span of one column, which the interface notes (Rate) state, because
+       the store would have to grow roughly as 4 / (1 - s) columns.
      - top bench, test=workload case=workload
    * - 16
      - Software writes x step 0.5, gets cfg_ack and sends a span, which is

@@ -35,7 +35,10 @@ Clocks
        request and acknowledge handshake inside the block.
 
 In scan shift both clocks run at 5 ns. Setup uncertainty is 28 ps and hold
-uncertainty 8 ps in every mode.
+uncertainty 8 ps in every mode. core_clk may run at any period from 833.3 ps
+to 1.25 ns with cfg_clk at 4.0 ns. Only 833.3 ps was signed off and
+simulated, and the interface notes (Top ports) give the reasons for the
+range.
 
 The core_clk insertion from the port to the registers, measured flat on the
 routed block without derates, is the figure to balance the texture L1 and
@@ -153,7 +156,8 @@ For full rate the receiver needs 39 + Q slots, where Q is the number of
 core_clk edges from the edge at which it takes a beat to the edge at which the
 block samples the matching pulse. A receiver that drives res_credit from a
 register loaded with the beat has Q = 1 and needs 40 slots. Fewer slots lower
-the rate in proportion but are otherwise safe.
+the rate in proportion to the slots rounded down to a multiple of four, but
+are otherwise safe.
 
 Texture L1
 ----------
@@ -168,8 +172,8 @@ range and beat layout.
 
 The distributor holds up to six columns, so the L1 can run ahead of the
 filter by that much. With an L1 that never pauses, back-to-back spans at steps
-up to 0.5 and of 16 or more columns run at the full rate of four samples per
-clock.
+up to 0.5 and of 17 or more columns run at the full rate of four samples per
+clock. The interface notes (Rate) give the cost of every other span change.
 
 Programming
 -----------
@@ -181,11 +185,13 @@ settings of later spans:
 
 1. write X_STEP, Y_STEP, SRC_SIZE, EDGE_THRESHOLD and STRETCH_LIMIT as
    needed,
-2. read STATUS until PENDING is 0,
+2. read STATUS until PENDING is 0, and send no span meanwhile if X_STEP or
+   SRC_SIZE was written, nor across a cfg reset that changes them, because
+   the L1 takes a span's column range from those two,
 3. send the spans that need the new values.
 
-Spans sent before PENDING reads 0 may use the old values, the new ones or a
-mix. Steps outside 2^-12 to 1.0 saturate.
+Spans sent before PENDING reads 0 after writes to the other registers may use
+the old values, the new ones or a mix. Steps outside 2^-12 to 1.0 saturate.
 
 Floorplan
 ---------
@@ -574,9 +580,11 @@ Known limits
 - In release 1.1, channels above 64 of a flat image can come out up to
   2 LSB off, a property of its six-bit reciprocal index. Release 1.2
   returns every flat footprint exactly.
-- Back-to-back spans cost no clocks at steps up to 0.5. Above 0.5 a span
-  change costs up to 16 clocks, because the six-column store would need
-  about 4 / (1 - s) columns to hide it.
+- A span change can cost idle clocks, up to 16 and 20 after a span of one
+  column (interface notes, Rate). Changes are free only at steps up to 0.5
+  with spans of 17 or more columns, or of 16 after a span of four or more.
+  Above 0.5 the six-column store would need about 4 / (1 - s) columns to
+  hide a change.
 - The margins inside the block are thin in two places: the top's registers
   lie 1.5 to 5.6 ps inside the ends of the tile flop window, and hold at FF
   is +1.8 ps at the top (a scan input inside the distributor) and +3.6 ps

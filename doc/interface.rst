@@ -159,11 +159,20 @@ Top ports
      - south
      - scan chain outputs
 
+The block is signed off and simulated with core_clk at 833.3 ps and cfg_clk
+at 4.0 ns. It supports core_clk at any period from 833.3 ps to 1.25 ns with
+cfg_clk at 4.0 ns. A longer core_clk period only adds setup slack, hold does
+not depend on the period, and the port budgets are in ps. The edge counts of
+Resets hold while four core_clk cycles are shorter than two cfg_clk cycles,
+which makes a cfg reset alone reach the core end of the register handshake
+before the cfg end. Periods above 833.3 ps were neither simulated nor timed.
+
 Span requests
 -------------
 
 A span request is taken in a cycle with span_valid and span_ready both high.
 span_data must hold steady while span_valid is high and span_ready low.
+span_valid may fall before the request is taken, which withdraws it.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +192,11 @@ span_data must hold steady while span_valid is high and span_ready low.
 
 A span uses the register bank held by the core when the span is taken.
 floor(x0) must be below the source width and floor(y0) below the source
-height.
+height. The L1 takes a span's column range from X_STEP and SRC_SIZE, so no
+span may be sent while a write to either is pending, or across a cfg reset
+that changes them. Nothing at the ports tells the L1 which bank a span took,
+and a span whose columns the L1 counts from another bank misaligns every
+later span until a core reset.
 
 A span taken with PLAIN set is filtered with strength 0 and direction code
 0 at every sample, exactly as if EDGE_THRESHOLD were above every magnitude,
@@ -202,6 +215,9 @@ holds rows b + 5n to b + 5n + 4 of the column, with b = floor(y0) - 2 and row
 b + 5n + t in tex_data bits 32t + 31 to 32t (R in the low byte, A in the
 high). Rows outside the image may hold any value: the distributor replaces
 them. A beat is taken in a cycle with tex_valid and tex_ready both high.
+tex_valid may fall before the beat is taken, which withdraws it, and tex_data
+may change while tex_ready is low, because the block registers tex_data only
+at an edge at which tex_ready is high.
 
 The port carries only columns inside the image. The block repeats the edge
 columns itself: at the left border the first column sent serves every window
@@ -253,8 +269,13 @@ receiver needs
 
 slots, so 40 for Q = 1. This is derived from the RTL and was checked in a
 simulation of the RTL outside the bench at Q = 1 to 3, where one slot fewer
-lowers the rate. With fewer slots the block issues less often and the rate
-falls roughly in proportion.
+lowers the rate. With fewer slots the block issues less often, and the rate
+falls in proportion to the slots rounded down to a multiple of four, because
+a sample column reserves four credits at once (7 slots give the rate of 4,
+0.10 result beats per clock at Q = 1).
+
+A span that starts on an idle block sends the first four columns of its
+preload to the tiles without credits, and its first sample rides the fifth.
 
 Rate
 ----
@@ -287,19 +308,40 @@ The next span's start command also waits until that span has been taken. For
 back-to-back spans with an L1 and a span source that never pause and enough
 credits, the block gives:
 
-- no lost clock at a span change when s <= 0.5 and W >= 16,
+- no lost clock at a span change when s <= 0.5 and W >= 17, nor when
+  W = 16 and the span before has four or more columns. A 16-column span that
+  starts on an idle block or after a span of one to three columns can be
+  followed by 4 idle clocks, because a span with W - N = 8 that starts with
+  an empty store leaves the six column slots no slack,
 - never more than 16 clocks between the last result beat of a span and the
-  first of the next, so back-to-back spans run at no less than
-  4W / (W + 4) samples per clock,
+  first of the next, or 20 after a span of one column at steps below 1.0, so
+  back-to-back spans run at no less than 4W / (W + 4) samples per clock
+  (2/3 for a span of one column),
 - exactly 16 clocks per change at step 1.0 (the bound above),
-- above step 0.5 a cost of up to 16 clocks per change that depends on W, s
-  and the x phases (for example 12 clocks at 0.75 with W = 64, about 3,830
-  samples per 1,000 clocks).
+- above step 0.5 a cost of up to 16 clocks per change (20 after a span of
+  one column) that depends on W, s and the x phases (for example up to 12
+  clocks at 0.75 with W = 64, so at least 3,820 samples per 1,000 clocks).
+
+The 20 clocks after a one-column span come from the two span entries. The
+sequencer holds one span per window bank, so a third span is taken only when
+the first retires. Its take, its two setup clocks and its span start then
+come after the one-column span's preload has long been sent, and its own
+five preload columns need 20 clocks against the four result clocks of the
+one-column span.
 
 These figures are derived from the RTL's sequencer and distributor and were
-checked in a simulation of the RTL outside the bench with W from 1 to 128 and
-steps from 2^-12 to 1.0. Gaps on the texel or span port add the clocks that
-they take once the column store is empty.
+checked in simulations of the RTL outside the bench, with a receiver of 60
+slots at Q = 1 and an L1 and span source that never pause: spans of one
+width at a time with W from 1 to 128 and steps from 2^-12 to 1.0, random
+mixes of widths 1 to 160 at steps from 2^-12 to 1.0, three-span sequences
+with a one-column span in the middle (W 64, 1, 1; 64, 1, 16; 32, 1, 64;
+16, 1, 1) at steps from 2^-12 to 0.75, 16-column spans at step 0.5 after
+spans of one or more columns, and eight runs of one sampler's frame share as
+4,050 spans of 16 columns at random x positions and phases at step 0.5. Gaps
+on the texel or span port add the clocks that they take, rounded up to the
+four-clock issue slot, once the column store is empty. At step 1.0 an L1 gap
+of G clocks costs 4 ceil((G - 1) / 4) result clocks, so a gap of 2 clocks
+costs 4.
 
 The first span after a reset, or after the block has run dry, has a first
 fill: from the edge at which the span is taken to the edge at which the
@@ -308,9 +350,12 @@ a beat in every clock that tex_ready allows (the spread is the phase of the
 four-clock issue slot).
 
 One sampler's share of a 3840 x 2160 frame is 1,036,800 samples. At four
-samples per clock with free span changes (for example spans of 16 or more
-columns at step 0.5) that is 259,200 clocks plus one first fill, at most
-259,261 clocks, or 216.05 us at 1.2 GHz.
+samples per clock with free span changes (for example spans of 32 columns at
+step 0.5) that is 259,200 clocks plus one first fill, at most 259,261 clocks,
+or 216.05 us at 1.2 GHz. Sent as spans of 16 columns at step 0.5 it takes at
+most 259,265 clocks, because the first span can be followed by 4 idle
+clocks. In four of the eight simulated runs of that case it was, and the
+frame took 259,262 to 259,263 clocks.
 
 Latency
 -------
@@ -341,6 +386,21 @@ the credit count at the closing edge of a clock R. The first bus cycle that
 the distributor drives after it is at the first tile's north pins in clock
 R + 2, and at the k-th tile down a column in R + 2 + k, and the sample
 command follows it three clocks later.
+
+The clocks between the ports and the tile pins are fixed, as derived from
+the RTL:
+
+- a column whose last beat is taken at the texel port in clock T has its
+  beat b at tile 0's north pins in clock T + 4 + b when the distributor
+  sends it at once, which it can when clock T + 2 ends an issue slot, and up
+  to three clocks later otherwise,
+- a bus cycle at tile 0's north pins in clock t is at tile k's in clock
+  t + k, in both columns,
+- channel A of a sample at tile k's south pins in clock c is at the south
+  end of its column in clock c + 7 - k, and the result beat that carries the
+  sample is on res_data in clock c + 8 - k + m, where m is the beat of the
+  sample's row (rows 0 to 7 are tiles 0 to 7 of the west column, rows 8 to
+  15 those of the east column, and beat m holds rows 4m to 4m + 3).
 
 Registers
 ---------
@@ -405,7 +465,8 @@ saturate as the table says.
 
 Saturation applies to the value written. The register reads back the
 saturated value, and the reference model saturates alike. A write is judged
-on all 32 bits of cfg_wdata, so 0x0001_0000 saturates to 0x1000.
+on all 32 bits of cfg_wdata as an unsigned number, so 0x0001_0000 and
+0xFFFF_FFFF saturate to 0x1000.
 
 Register handshake
 ~~~~~~~~~~~~~~~~~~
@@ -431,6 +492,15 @@ stays 1 for as long as the core is held in reset after such a write. Software
 that needs a span to use new settings reads STATUS until PENDING is 0 before
 it sends the span.
 
+While neither reset is low, PENDING reads 0 at most 9 cfg_clk cycles plus
+8 core_clk cycles after the cfg_clk edge at which cfg_ack rises for the last
+write that set it. The worst case is a snapshot taken at that edge without
+the write, so two transfers follow, each with a crossing into core_clk and
+one back. That takes 7 cfg_clk plus 6 core_clk cycles when every
+synchronizer takes the new level at its first edge, as in simulation, and
+each of the four crossings can add one cycle of its clock. A PENDING bit
+that stays 1 longer while both resets are high means a lost transfer.
+
 The normal programming sequence is therefore: write the registers, read
 STATUS until PENDING is 0, then send the spans that need the new values.
 Spans taken before PENDING reads 0 may use the old bank, the new one, or (when
@@ -451,8 +521,8 @@ together, with every toggle in flight cleared, before either is released. The
 cfg_clk end takes up to three cfg_clk cycles to see a reset and as many to see
 its release, so four cfg_clk cycles is the least that works, and the core
 needs 11 core_clk cycles to put the last tile of a column in reset. We
-specify 12 cfg_clk cycles (48 ns) for margin, and 52 core_clk cycles is the
-same time rounded up.
+specify 12 cfg_clk cycles (48 ns) and 52 core_clk cycles (43.3 ns), each
+well above the least that works, for margin.
 
 Assertion
 ~~~~~~~~~
@@ -509,6 +579,16 @@ A receiver that releases its own reset without regard to core_clk cannot know
 which edge is edge 0, because the first synchronizer flop can resolve a
 release near an edge either way. Such a receiver must count edges from its own
 release and send its first credit no earlier than its own edge 3.
+
+Release of cfg_rst_n
+~~~~~~~~~~~~~~~~~~~~
+
+The register logic runs from the second cfg_clk edge after the first one
+that samples cfg_rst_n high, so a cfg_req held through the reset is
+acknowledged at the third. After a cfg reset alone the default bank is sent
+at once, and it lands in the core at a core_clk edge L that is at most
+4 cfg_clk cycles plus 4 core_clk cycles after the release. span_ready rises
+at L + 2, or later while the sequencer still holds two spans.
 
 Each reset alone and together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -818,8 +818,8 @@ samples, which is 259,200 clocks, or 216.0 us at 1.2 GHz (240.0 us at
 first fill of 58 to 61 clocks (derived from the RTL) adds 0.05 us. Every
 span change must also be free. The
 distributor's six column slots make that true for steps up to 0.5 with spans
-of 16 or more columns, which covers upscaling a 1920 x 1080 source. The
-interface notes give the rate for other spans and steps.
+of 17 or more columns, which covers upscaling a 1920 x 1080 source. The
+interface notes (Rate) give the rate for other spans and steps.
 
 Measurements
 ------------
