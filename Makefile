@@ -257,7 +257,7 @@ handoff_check_env = CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_DIR)/edi_tile
                     CHECK_LIBS_ff='$(FF_LIBS) $(call handoff_tile_lib,ff)' \
                     CHECK_NETLIST=$(HANDOFF_DIR)/edi_top/edi_top.v CHECK_SPEF=$(HANDOFF_DIR)/edi_top/edi_top.spef \
                     CHECK_DIR=$(TOP_CHECK_DIR)
-HANDOFF_CHECKS = $(addprefix handoff_sdc_,$(HANDOFF_MODES))
+HANDOFF_CHECKS = $(addprefix handoff_sdc_,$(HANDOFF_MODES)) handoff_spef
 
 # The committed SDC is timed first, then the hand-off SDC against it.
 handoff-check-sdc_%: $(HANDOFF_FILES) | $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
@@ -265,11 +265,22 @@ handoff-check-sdc_%: $(HANDOFF_FILES) | $(SS_LIBS) $(TT_LIBS) $(FF_LIBS)
 	  CHECK_SDC=constraints/edi_top_$*.sdc $(PNR) scripts/check_handoff_sdc.tcl && $(handoff_check_env) \
 	  CHECK_MODE=$* CHECK_VIEW=handoff CHECK_SDC=$(call handoff_sdc,$*) $(PNR) scripts/check_handoff_sdc.tcl)
 
+# The block's SPEF must be the extraction that sign-off makes of the block's
+# DEF, cut resistance included, so the DEF is extracted again from the
+# hand-off files and compared net by net.
+handoff-check-spef: $(HANDOFF_FILES)
+	$(call top_check,handoff_spef,EXTRACT_PLATFORM=$(PLATFORM_DIR) \
+	  EXTRACT_LEFS='$(TECH_LEF) $(CELL_LEFS) $(HANDOFF_DIR)/edi_tile/edi_tile.lef' \
+	  EXTRACT_DEF=$(HANDOFF_DIR)/edi_top/edi_top.def EXTRACT_SPEF=$(TOP_CHECK_DIR)/handoff_reference.spef \
+	  openroad -no_init -no_splash -threads 1 -exit scripts/extract_parasitics.tcl && \
+	  python3 scripts/check_handoff_spef.py --spef $(HANDOFF_DIR)/edi_top/edi_top.spef \
+	  --reference $(TOP_CHECK_DIR)/handoff_reference.spef)
+
 .PHONY: check-handoff handoff-checks
 check-handoff:
 	@$(MAKE) --no-print-directory handoff-checks TILE_VIEWS=$(TOP_TILE_VIEWS)
 
-handoff-checks: $(addprefix handoff-check-sdc_,$(HANDOFF_MODES))
+handoff-checks: $(addprefix handoff-check-sdc_,$(HANDOFF_MODES)) handoff-check-spef
 	@cd $(TOP_CHECK_DIR) && awk 'FNR == 1 { total++; if ($$1 != 0) { failed++; print "failed: " FILENAME } } \
 	  END { printf "%d passed, %d failed\n", total - failed, failed; exit failed != 0 }' \
 	  $(addsuffix .status,$(HANDOFF_CHECKS))
