@@ -1,1 +1,1 @@
-b2c06fc76c3b9745d4ba365645eb3e704a4b2aceac2a59f67f879c9bf184c1b1
+a7853ea5dd61fe3d99936a0cfe3cf2743ed528c044cbfd280cad8e50ac1243e5
