@@ -388,7 +388,7 @@ R + 2, and at the k-th tile down a column in R + 2 + k, and the sample
 command follows it three clocks later.
 
 The clocks between the ports and the tile pins are fixed, as derived from
-the RTL:
+the RTL and seen in two runs of the top bench with the pins probed (r41):
 
 - a column whose last beat is taken at the texel port in clock T has its
   beat b at tile 0's north pins in clock T + 4 + b when the distributor
