@@ -41,8 +41,9 @@ simulated, and the interface notes (Top ports) give the reasons for the
 range.
 
 The core_clk insertion from the port to the registers, measured flat on the
-routed block without derates, is the figure to balance the texture L1 and
-the shader core against:
+routed block of release 2.2 without derates, on the SPEF of the hand-off
+(run r40), is the figure to balance the texture L1 and the shader core
+against:
 
 .. list-table::
    :header-rows: 1
@@ -53,20 +54,20 @@ the shader core against:
      - skew (ps)
      - tile clock pins (ps)
    * - SS
-     - 406.8
-     - 426.5
-     - 19.7
-     - 207.7 to 210.5
+     - 408.1
+     - 439.7
+     - 31.6
+     - 210.8 to 214.1
    * - TT
-     - 298.1
-     - 316.6
-     - 18.5
-     - 155.5 to 158.3
+     - 299.0
+     - 328.8
+     - 29.8
+     - 158.5 to 161.6
    * - FF
-     - 236.4
-     - 254.8
-     - 18.3
-     - 125.7 to 128.3
+     - 237.2
+     - 265.0
+     - 27.8
+     - 128.5 to 131.4
 
 The tiles hang on a trunk of placed buffers down the centre channel, and
 the top's own registers are sized into the window of the tile flops after
@@ -379,8 +380,15 @@ Release 2.2 views
 -----------------
 
 Release 2.2 adds per-span plain filtering and a new ID as a metal-only ECO
-of the routed 2.1 top (run r35; doc/plan.rst, Release 2.2). For the chip
-team:
+of the routed 2.1 top (runs r35, r40; doc/plan.rst, Release 2.2). For the
+chip team:
+
+- The ECO starts from the 2.1 top as laid out again in r40, with every
+  extraction of the flow made as sign-off makes it. Its base layers differ
+  from the first 2.1 build's in 138 of the top's clock buffers, resized in
+  place, so a 2.2 part takes the base masks of r40. The tile is the first
+  build's, byte for byte. The hand-off SPEF of each top is sign-off's
+  extraction of its DEF (``make check-handoff``).
 
 - span_data bit 60 is PLAIN. A span taken with it set is filtered with
   strength 0 at every sample, as if EDGE_THRESHOLD were above every
@@ -406,7 +414,7 @@ team:
   and spare map, with a manifest.
 
 The ports' worst setup and hold against 2.1, in ps, setup / hold, 2.1 then
-2.2, from the layout tool's timing of each top on its own extraction with
+2.2, from the layout tool's timing of each top (r40) on its extraction with
 the tile models, one corner a session (``make eco-ports``). The sign-off
 figures of both tops are in the README.
 
@@ -418,46 +426,47 @@ figures of both tops are in the README.
      - TT
      - FF
    * - span inputs
-     - +116.2 / +50.4; +116.2 / +50.4
-     - +201.4 / +36.1; +201.4 / +36.1
-     - +257.5 / +18.0; +257.5 / +18.0
+     - +114.5 / +51.5; +114.5 / +51.5
+     - +205.2 / +33.5; +205.2 / +33.5
+     - +257.9 / +18.6; +257.9 / +18.6
    * - span_ready
-     - +142.7 / +123.3; +142.1 / +123.7
-     - +237.2 / +72.7; +236.8 / +73.0
-     - +277.1 / +52.2; +276.9 / +52.4
+     - +175.2 / +135.9; +174.6 / +136.3
+     - +239.6 / +71.2; +239.2 / +71.5
+     - +281.0 / +48.2; +280.8 / +48.5
    * - texel inputs
-     - +162.9 / +51.9; +162.9 / +52.5
-     - +247.4 / +36.2; +247.3 / +36.6
-     - +299.4 / +16.2; +299.3 / +16.2
+     - +158.8 / +54.9; +158.7 / +56.4
+     - +250.2 / +34.4; +250.1 / +35.6
+     - +298.7 / +18.1; +298.6 / +18.1
    * - tex_ready
-     - +111.6 / +186.3; +111.6 / +186.3
-     - +231.9 / +116.1; +231.9 / +116.1
-     - +286.7 / +83.8; +286.7 / +83.9
+     - +148.2 / +196.6; +148.2 / +196.6
+     - +236.7 / +112.9; +236.6 / +113.0
+     - +292.2 / +78.7; +292.1 / +78.7
    * - res_credit
-     - +149.8 / +28.0; +149.8 / +28.0
-     - +200.5 / +20.7; +200.5 / +20.7
-     - +238.3 / +7.8; +238.3 / +7.8
+     - +160.9 / +13.7; +160.9 / +13.7
+     - +211.1 / +10.2; +211.1 / +10.2
+     - +241.0 / +4.8; +241.0 / +4.8
    * - result outputs
-     - +108.8 / +75.3; +108.8 / +75.3
-     - +181.6 / +30.6; +181.6 / +30.6
-     - +221.3 / +23.8; +221.3 / +23.8
+     - +92.1 / +70.0; +92.1 / +70.0
+     - +177.3 / +40.5; +177.3 / +40.5
+     - +221.8 / +26.6; +221.8 / +26.6
    * - register inputs
-     - +2,209.1 / +40.1; +2,209.1 / +40.1
-     - +2,262.9 / +19.1; +2,262.9 / +19.1
-     - +2,292.6 / +8.3; +2,292.6 / +8.3
+     - +2,210.4 / +40.2; +2,210.4 / +40.1
+     - +2,263.4 / +19.2; +2,263.5 / +19.1
+     - +2,292.9 / +8.6; +2,292.9 / +8.6
    * - register outputs
-     - +2,093.7 / +110.1; +2,093.3 / +110.1
-     - +2,190.5 / +70.5; +2,190.3 / +70.5
-     - +2,243.1 / +49.0; +2,243.0 / +49.0
+     - +2,101.8 / +108.2; +2,101.4 / +108.3
+     - +2,195.8 / +69.2; +2,195.5 / +69.2
+     - +2,246.8 / +48.0; +2,246.7 / +48.0
 
-The only new port path is span_data[60], at +130.8 ps setup at SS and
-+24.9 ps hold at FF (r35), inside the span group's figures above. The
-sign-off command reads the top's worst SS hold, on res_credit, 1.6 ps lower
-than 2.1 although no wire of that path moved: the port budgets count from
-the register nearest the mean clock arrival, the ECO's coupling moved the
-mean by 0.02 ps, and the nearest register is now one whose early arrival is
-1.6 ps sooner (run r35). Port paths compared between two layouts can jump
-by that much whenever the reference register changes.
+The only new port path is span_data[60], at +131.0 ps setup at SS and
++21.9 ps hold at FF (r40), inside the span group's figures above. The
+sign-off command reads the top's worst hold, on res_credit, 2.6 ps higher at
+SS and 1.0 ps higher at FF than on the 2.1 top, although no wire or cell of
+that path changed. The port budgets count from the register nearest the mean
+clock arrival, and coupling that moves the mean by a few hundredths of a ps
+can make another register the reference (traced in r35, not traced again in
+r40). Port paths compared between two layouts can jump by that much
+whenever the reference register changes.
 
 Release 2.1 views
 -----------------
@@ -586,6 +595,6 @@ Known limits
   Above 0.5 the six-column store would need about 4 / (1 - s) columns to
   hide a change.
 - The margins inside the block are thin in two places: the top's registers
-  lie 1.5 to 5.6 ps inside the ends of the tile flop window, and hold at FF
-  is +1.8 ps at the top (a scan input inside the distributor) and +3.6 ps
-  in the tile.
+  lie 4.4 to 5.9 ps inside the ends of the tile flop window, and hold at FF
+  is +5.0 ps at the top (res_credit into the credit return) and +9.1 ps in
+  the tile (runs r40, r30).

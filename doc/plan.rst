@@ -1607,9 +1607,9 @@ software can tell a part that honours PLAIN from one that ignores it.
 Nothing else changes: pins, latency, throughput, the rest of the register
 map, resets, clocks and the tiles are those of 2.1.
 
-The change is a metal-only ECO on the routed 2.1 top (commit fc471a1,
-run r30). The 2.1 RTL, flow and scripts stay as they are, so ``make``
-still rebuilds 2.1 byte for byte. The RTL, bench, model and case changes
+The change is a metal-only ECO on the routed 2.1 top as laid out in r40,
+with every extraction of the flow made as sign-off makes it. The 2.1 RTL
+and scripts stay as they are, so ``make`` rebuilds that top byte for byte. The RTL, bench, model and case changes
 stand in a patch (eco/release_2_2.patch) that make applies to a copy of
 the tree, and the ECO stages (flow/edi_top_eco) work on the routed 2.1
 database. The tiles are not touched: the ECO top uses the 2.1 tile views
@@ -1630,7 +1630,7 @@ bits 63:61 stay reserved and ignored.
 In gx + gy every luma has a weight of at most 2: weight 2 in rows 3 and 4
 of columns 3 and 4, weight 1 in row 2 of those columns and in rows 3 and 4
 of column 2, and 0 or less elsewhere. The positive weights add to 12, and
-gx - gy is the same sum turned over, so m = max(|gx + gy|, |gx - gy|) is at
+gx - gy is the same sum turned over, so m = max(\|gx + gy\|, \|gx - gy\|) is at
 most 12 x 255 = 3,060, reached with luma 255 where the weight is positive and
 0 elsewhere. Any threshold of 4,096 or more therefore gives m < T at every
 sample, so forcing bit 12 of the 13-bit threshold is exact, and it needs one
@@ -1735,7 +1735,7 @@ Paths
 
 Each changed path is timed with its own drivers on the ECO's extraction
 (``make eco-timing``, flow/edi_top_eco/3_timing.tcl), against the same
-endpoints of 2.1. Figures from r35, functional mode, setup at SS and hold at
+endpoints of 2.1. Figures from r40, functional mode, setup at SS and hold at
 FF in ps:
 
 .. list-table::
@@ -1746,35 +1746,35 @@ FF in ps:
      - 2.2 setup, hold
    * - spare_c08_flop/D from span_data[60]
      - -
-     - +130.8, +24.9
+     - +131.0, +21.9
    * - spare_c08_flop/SI from g_entry[0].left[6]
      - -
-     - +660.9, +31.4
+     - +662.2, +31.0
    * - g_entry[1].left[5]/SI (now from the spare flop)
-     - +664.5, +30.1
-     - +680.8, +23.6
+     - +665.6, +29.8
+     - +681.7, +23.3
    * - g_entry[0].threshold[12]/D
-     - +616.8, +35.6
-     - +497.6, +54.3
+     - +620.4, +34.4
+     - +509.0, +51.3
    * - g_entry[1].threshold[12]/D
-     - +612.7, +32.9
-     - +493.4, +53.9
+     - +616.8, +31.7
+     - +505.3, +51.0
    * - u_cfg.rdata_low[0]/D (cfg_clk)
-     - +3,489.4, +49.3
-     - +3,489.6, +49.5
+     - +3,497.8, +48.0
+     - +3,498.0, +48.2
    * - u_cfg.rdata_low[1]/D (cfg_clk)
-     - +3,444.7, +46.8
-     - +3,306.0, +77.9
+     - +3,455.5, +44.8
+     - +3,329.8, +73.5
    * - u_cfg.rdata_high bits with the ID term (cfg_clk)
-     - +3,333.5 or more, +47.1 or more
-     - +3,262.8 or more, +47.1 or more
+     - +3,348.6 or more, +47.0 or more
+     - +3,283.1 or more, +46.9 or more
 
 The span input joins the span port's budget (415 ps outside, 0 ps
 minimum). Without hold cells the path reads -11.2 ps at FF with the port
 buffer and one hold cell, because the flop's clock arrives 36 ps after the
 mean arrival that the budget is counted from. 2.1's span registers take an
 HB3xp67 and an HB2xp67 each, and the clusters hold only HB1xp67, so the path
-takes two of them and a BUFx2 (+24.9 ps). In shift mode the same endpoints
+takes two of them and a BUFx2 (+21.9 ps in r40). In shift mode the same endpoints
 read the same hold. Their setup is larger at 5 ns for the core_clk paths
 and smaller for the cfg_clk ones, whose shift clock is faster than their
 4 ns. The top's worst paths are 2.1's, with setup and hold moved by 0.05 ps
@@ -1788,8 +1788,8 @@ between u_span_seq.g_entry[0].left[6] and u_span_seq.g_entry[1].left[5],
 all three on clknet_leaf_24_core_clk, 0.5 to 2.5 um apart. Chain 16 grows
 from 3,039 to 3,040 flops, and its inversions from odd to even, which the
 scan bench takes from the trace. Chains 17
-(3,040) and 18 (211) are unchanged. The two new shift hops hold by +31.4 ps
-and +23.6 ps at FF (r35), with no hold cell. The chain is counted on the
+(3,040) and 18 (211) are unchanged. The two new shift hops hold by +31.0 ps
+and +23.3 ps at FF (r40), with no hold cell. The chain is counted on the
 ECO netlist by the scan trace, which passes hold cells and buffers, and
 shifted in simulation (scan-top on the ECO netlist).
 
@@ -1817,12 +1817,12 @@ applicable on this kit), so the ECO has no antenna step.
 Clock window
 ~~~~~~~~~~~~
 
-The top's registers sit 2.0 to 2.4 ps inside the ends of the tile flop
-window at SS and FF (r30). New wire beside a clock net moves its sinks
-through coupling (the 1.2 ECO made 785 tile registers up to 7.3 ps later at
-SS with every clock wire held, r18), the frozen clock_tree item compares
-cells, places and sinks but not wires, and metal alone cannot resize the
-delay buffers that 2.1 balanced the window with. From r30's extraction the
+The top's registers sit 4.4 to 5.9 ps inside the ends of the tile flop
+window at SS, TT and FF in the routed 2.1 top (r40). New wire beside a clock
+net moves its sinks through coupling (the 1.2 ECO made 785 tile registers up
+to 7.3 ps later at SS with every clock wire held, r18), the frozen
+clock_tree item compares cells, places and sinks but not wires, and metal
+alone cannot resize the delay buffers that balance the window. The
 registers at the ends of the window are on these leaves:
 
 .. list-table::
@@ -1833,32 +1833,30 @@ registers at the ends of the window are on these leaves:
      - latest top registers
      - window and margins (ps)
    * - SS
-     - clknet_leaf_72_core_clk (collector), 406.1 ps
-     - clknet_leaf_21__10921_ (column buffer slot 3), 433.6 ps
-     - 404.1 to 436.0, 2.0 and 2.4
+     - clknet_leaf_11__10906_ (column buffer slot 0), 412.6 ps
+     - clknet_leaf_42_core_clk (distributor records), 434.7 ps
+     - 408.1 to 439.7, 4.4 and 5.0
    * - TT
-     - clknet_leaf_10__10937_ (sequencer setup), 302.2 ps
-     - clknet_leaf_21__10921_, 323.3 ps
-     - 295.4 to 325.5, 6.8 and 2.2
+     - clknet_leaf_11__10928_ (column buffer slot 5), 304.9 ps
+     - clknet_leaf_21__10921_ (column buffer slot 3), 323.0 ps
+     - 299.0 to 328.8, 5.9 and 5.7
    * - FF
-     - clknet_leaf_10__10937_, 240.0 ps
-     - clknet_leaf_21__10921_, 260.1 ps
-     - 234.1 to 262.1, 5.9 and 2.0
+     - clknet_leaf_10__10937_ (sequencer setup), 242.4 ps
+     - clknet_leaf_21__10921_, 260.3 ps
+     - 237.2 to 265.0, 5.1 and 4.7
 
-In the scratch route these leaves, with every other leaf whose registers
-lie within 1 ps of an end at any corner (clknet_leaf_76 and 77_core_clk,
-clknet_leaf_4__10939_, clknet_leaf_16, 20 and 22__10921_), every net on
-their paths from the core_clk port, and the tile feed from the port to each
-tile's core_clk pin with its delay buffers, keep a keep-out one pitch wide
-beside each of their wires on M2 to M5 (48 nets). No new wire can then run
-alongside them. A held net is a special net in the scratch session and
-loses its non-default rule there, so each of the 276 nets with a rule (the
-tree's double spacing) keeps a keep-out as wide as its rule's spacing beyond
-the layer's own, and the splice stage fails on any spacing warning of a
-rule. A keep-out of one pitch on every clock net left the router one
-violation it could not clear beside net858 (r35). The used spare flop's
-leaf, clknet_leaf_24_core_clk (418.9 to 419.2 ps at SS), lies 12.8 ps from
-either end.
+In the scratch route every leaf whose registers lie within 1 ps of an end at
+any corner, every net on its path from the core_clk port, and the tile feed
+from the port to each tile's core_clk pin with its delay buffers, keep a
+keep-out one pitch wide beside each of their wires on M2 to M5. No top
+register lies that close in r40, so only the tile feed's 14 nets are spaced.
+A held net is a special net in the scratch session and loses its
+non-default rule there, so each of the 276 nets with a rule (the tree's
+double spacing) keeps a keep-out as wide as its rule's spacing beyond the
+layer's own, and the splice stage fails on any spacing warning of a rule. A
+keep-out of one pitch on every clock net left the router one violation it
+could not clear beside net858 (r35). The used spare flop's leaf,
+clknet_leaf_24_core_clk (414.0 ps at SS), lies 5.8 ps from the early end.
 
 Each margin may move by at most 1.0 ps, a limit set before the first run,
 and since the review of this section (design review row 77) so may each top
