@@ -526,6 +526,29 @@ A dash means that the stage did not produce the figure.
      - 0
      - 0
      - 3,124.7, 3,372.8, 3,372.8
+   * - r40
+     - 68e5560
+     - edi_tile, edi_top, edi_top_eco
+     - every routed extraction as sign-off makes it; the top laid out again
+       from its clock balance, the ECO on it, clean make signoff; SIGNOFF
+       PASS at all three
+     - +26.7, +55.0, +55.0
+     - 0
+     - +9.1, +5.0, +6.0
+     - 0
+     - 0
+     - 3,124.7, 3,369.1, 3,369.1
+   * - r41
+     - 25d99dd
+     - edi_top RTL
+     - the clocks between the ports and the tile pins, probed in two runs of
+       the top bench; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records:
 
@@ -589,5 +612,10 @@ Records:
   mutant, behind the span_ready clock gate, equals the patched span
   sequencer
 - r39_clean_signoff.rst: clean make signoff of release 2.2 with that proof
+- r40_signoff_extraction.rst: every routed extraction made as sign-off
+  makes it, the first 2.1 top judged on it, the top laid out again from its
+  clock balance, the 2.2 ECO on the result and a clean make signoff
+- r41_port_pin_clocks.rst: the texel port to tile pin, tile to tile and
+  tile to result port clocks of the interface notes, probed in simulation
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.

@@ -28,33 +28,33 @@ edi_tile_trial,synth_cells,19813
 edi_tile_trial,timed_endpoints,17732
 edi_tile_trial,wire_length_um,98806
 edi_top,bench_samples_per_kcycle,4000
-edi_top,cell_area_um2,3372.78
+edi_top,cell_area_um2,3369.1
 edi_top,core_area_um2,106401
 edi_top,die_area_um2,106563
 edi_top,excepted_endpoints,702
 edi_top,exceptions,20
-edi_top,hold_slack_ns,0.008649
+edi_top,hold_slack_ns,0.005019
 edi_top,max_delays_ns,3.8333
 edi_top,period_ns,0.8333
-edi_top,power_mw,101.783
-edi_top,setup_slack_ns,0.068493
+edi_top,power_mw,101.725
+edi_top,setup_slack_ns,0.055046
 edi_top,synth_cells,13402
 edi_top,timed_endpoints,34264
-edi_top,wire_length_um,182377
+edi_top,wire_length_um,182383
 edi_top_eco,bench_samples_per_kcycle,4000
-edi_top_eco,cell_area_um2,3372.78
+edi_top_eco,cell_area_um2,3369.1
 edi_top_eco,core_area_um2,106401
 edi_top_eco,die_area_um2,106563
 edi_top_eco,excepted_endpoints,702
 edi_top_eco,exceptions,20
-edi_top_eco,hold_slack_ns,0.008651
+edi_top_eco,hold_slack_ns,0.006041
 edi_top_eco,max_delays_ns,3.8333
 edi_top_eco,period_ns,0.8333
-edi_top_eco,power_mw,101.786
-edi_top_eco,setup_slack_ns,0.068483
+edi_top_eco,power_mw,101.727
+edi_top_eco,setup_slack_ns,0.055034
 edi_top_eco,synth_cells,13382
 edi_top_eco,timed_endpoints,34268
-edi_top_eco,wire_length_um,182548
+edi_top_eco,wire_length_um,182553
 edi_top_trial,bench_samples_per_kcycle,4000
 edi_top_trial,cell_area_um2,3372.78
 edi_top_trial,core_area_um2,106401
