@@ -254,4 +254,41 @@ runs/signoff.csv are committed with this record.
 CI: ``.ci/run`` from a clean clone of 68e5560 with an empty HOME passed in
 1,273 s beside the clean run.
 
-Not run here: the release runs.
+DRC draws
+---------
+
+The drc check ran alone on the ECO top of the working build (the same GDS
+as the clean run's, by the manifest) with seeds 1 to 4 (``--only drc --seed
+N``, each with its own --out), two at a time at three threads, 3,172 to
+3,345 s each beside the clean run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - judged markers
+     - stock markers
+   * - default seed (sign-off runs)
+     - 0
+     - 150,829
+   * - seed 1
+     - 0
+     - 153,894
+   * - seed 2
+     - 0
+     - 149,726
+   * - seed 3
+     - 0
+     - 152,995
+   * - seed 4
+     - 0
+     - 153,375
+
+The five draws covered 621 of the top's 1,080 windows and each covered all
+ten windows that hold the ECO's wires (``make drc-windows-eco`` with the
+five folders). The stock counts equal those of the first build's ECO top
+(r37) draw for draw. The 2.1 top of r40 had only the default draw of its
+sign-off.
+
+Not run here: the release runs, and DRC draws of the r40 2.1 top beyond
+the default one.
