@@ -157,8 +157,8 @@ For full rate the receiver needs 39 + Q slots, where Q is the number of
 core_clk edges from the edge at which it takes a beat to the edge at which the
 block samples the matching pulse. A receiver that drives res_credit from a
 register loaded with the beat has Q = 1 and needs 40 slots. Fewer slots lower
-the rate in proportion to the slots rounded down to a multiple of four, but
-are otherwise safe.
+the rate roughly in proportion to the slots rounded down to a multiple of
+four, as the interface notes (Credits) give, but are otherwise safe.
 
 Texture L1
 ----------

@@ -270,9 +270,11 @@ receiver needs
 slots, so 40 for Q = 1. This is derived from the RTL and was checked in a
 simulation of the RTL outside the bench at Q = 1 to 3, where one slot fewer
 lowers the rate. With fewer slots the block issues less often, and the rate
-falls in proportion to the slots rounded down to a multiple of four, because
-a sample column reserves four credits at once (7 slots give the rate of 4,
-0.10 result beats per clock at Q = 1).
+falls roughly in proportion to the slots rounded down to a multiple of four
+(within 2% at Q = 1 and 7% at Q = 2 or 3, r42), because a sample column
+reserves four credits at once and a returned credit counts only from the
+next four-clock reservation slot (7 slots give the rate of 4, 0.10 result
+beats per clock at Q = 1).
 
 A span that starts on an idle block sends the first four columns of its
 preload to the tiles without credits, and its first sample rides the fifth.
@@ -338,10 +340,15 @@ with a one-column span in the middle (W 64, 1, 1; 64, 1, 16; 32, 1, 64;
 16, 1, 1) at steps from 2^-12 to 0.75, 16-column spans at step 0.5 after
 spans of one or more columns, and eight runs of one sampler's frame share as
 4,050 spans of 16 columns at random x positions and phases at step 0.5. Gaps
-on the texel or span port add the clocks that they take, rounded up to the
-four-clock issue slot, once the column store is empty. At step 1.0 an L1 gap
-of G clocks costs 4 ceil((G - 1) / 4) result clocks, so a gap of 2 clocks
-costs 4.
+on the texel or span port add at most the clocks that they take, rounded up
+to the four-clock issue slot, once the column store is empty. At step 1.0 an
+L1 gap of G clocks costs 4 ceil((G - s) / 4) result clocks, where s, from 0
+to 3, is the phase of the issue slot against the texel stream (for a span
+that starts on an idle block, its first fill less 58 clocks), so a gap of 1
+clock costs 0 or 4 (r42). A span with floor(x0) below 2 is the exception.
+The block repeats its first column r = 2 - floor(x0) times, so the L1 runs
+r columns ahead of the bus, and a gap costs 4 ceil((G - s - 4r) / 4) result
+clocks when G is above s + 4r and nothing otherwise.
 
 The first span after a reset, or after the block has run dry, has a first
 fill: from the edge at which the span is taken to the edge at which the

@@ -549,6 +549,17 @@ A dash means that the stage did not produce the figure.
      - -
      - -
      - -
+   * - r42
+     - 2fc7769
+     - edi_top RTL
+     - texel gaps at step 1.0 and the rate of receivers of 4 to 44 slots,
+       probed in 2,263 runs of a bench beside the top; no layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Records:
 
@@ -617,5 +628,7 @@ Records:
   clock balance, the 2.2 ECO on the result and a clean make signoff
 - r41_port_pin_clocks.rst: the texel port to tile pin, tile to tile and
   tile to result port clocks of the interface notes, probed in simulation
+- r42_gap_and_credit_rate.rst: the cost of a texel gap at step 1.0 by the
+  phase of the issue slot, and the rate of a receiver with too few slots
 
 signoff.csv holds the figures of the last recorded sign-off run of each level.
